@@ -1,0 +1,566 @@
+Killdeer-BFW specification
+==========================
+
+Killdeer-BFW computes downlink beamforming weights from uplink channel snapshots. The hardened block
+``bfw`` sits on a chain of sounding-reference snapshots that runs west to east through four identical
+instances. Each instance keeps the snapshots whose tag (the subband) it owns, builds one covariance
+matrix per user, finds each user's dominant one or two eigenvectors by subspace iteration, and then
+computes regularized zero-forcing weights over the whole group of users. The weights leave on the
+south port to the precoder's weight buffer. Everything runs on the compute clock ``clk`` (941 ps),
+except the AHB-Lite slave, which runs on the fabric clock ``hclk`` (2.5 ns).
+
+Ports, registers and the outcome of colliding requests are in the interface document
+(``doc/interface.rst``). This document gives the function, the number formats that make the results
+bit-exact, the micro-architecture and the physical plan.
+
+Function
+--------
+
+Snapshots
+~~~~~~~~~
+
+A snapshot is a burst of 16 beats on the chain, with ``first`` on beat 0 and ``last`` on beat 15.
+Beat b carries antenna 2b in bits 31:0 and antenna 2b+1 in bits 63:32. Each antenna is a complex
+sample with a 16-bit two's complement I part in the low half and Q part in the high half. The 5-bit
+tag is the subband and is constant over a burst. Beats of a burst need not be on consecutive cycles,
+but a burst is well formed only if it has exactly 16 beats, ``first`` on the first, ``last`` on the
+sixteenth and on no other, and one tag.
+
+Every beat is forwarded east exactly three cycles after it arrives, whatever the instance is doing,
+in reset or not. The three chain register stages (``in_q``, ``mid_q``, ``out_q``) have no reset, so a
+neighbour in reset never cuts the chain.
+
+Jobs
+~~~~
+
+A job is U users (1 to 4) by K snapshots (1 to 8) with L layers per user (1 or 2) and I iterations
+(1 to 8), all snapshots with one tag, arriving user by user: snapshots 0 to K-1 belong to user 0,
+K to 2K-1 to user 1, and so on. ``TAG_ENABLE`` selects the tags that this instance owns. An owned
+snapshot is one whose tag has its ``TAG_ENABLE`` bit set at its first beat.
+
+Jobs are delimited by gaps. A gap is ``JOB_GAP`` consecutive cycles in which no owned beat arrives.
+A job starts on the first beat of an owned snapshot that follows a gap, if a credit is left and the
+job queue has room. At the start the job takes one credit and a copy of ``JOB_CFG`` and ``ALPHA``, so
+software can set up the next job at once. The job closes at its next gap. A job closes with an error,
+and sends no weights, when
+
+- its snapshot count is not U x K (a lost or an extra snapshot),
+- an owned snapshot of another tag arrives while it is open,
+- a snapshot could not be stored for want of a free slot,
+- one of its owned bursts is malformed,
+- ``TAG_ENABLE`` is written while it is open.
+
+After a compute reset, a ``TAG_ENABLE`` write, a framing error, a start refused for want of a credit
+or of a queue entry, ingest drops owned snapshots until it has seen a gap. Framing therefore always
+recovers at the next job. A fabric reset alone does not disturb ingest, jobs or credits.
+
+Accepted jobs wait in a queue of four descriptors. A descriptor holds the job's copy of ``JOB_CFG`` and
+``ALPHA``, its tag, its first slot, its snapshot count and its state (arriving, confirmed or failed).
+A descriptor is freed when the job's last weight beat has been taken or when the sequencer has dropped
+a failed job. A job that finds all four descriptors taken is refused like a job without credit, and
+its credit is kept.
+
+The sequencer works on the oldest descriptor. It may start on a user as soon as that user's snapshots
+are stored, before the job has closed. The weight stream starts only after the closing gap has
+confirmed the count. A failed job is dropped at once: its slots are released and no weights are sent.
+
+Computation
+~~~~~~~~~~~
+
+For each user in turn the sequencer updates the covariance matrix over the user's K snapshots, then
+runs I steps of subspace iteration: V = R Q, followed by Gram-Schmidt on the one or two columns of
+V, which gives the next Q. After the last user, it forms the Gram matrix G = Q^H Q over all layers
+of the job, adds ``ALPHA`` to the diagonal, factors G + alpha I = L D L^H, and solves for
+W = Q (G + alpha I)^-1 by forward substitution, diagonal scaling and back substitution. Each column
+of W (one layer) is sent as a 16-bit mantissa per part with a 6-bit exponent.
+
+Layers are numbered user by user: layer g = u L + l, for user u and its column l.
+
+Number formats
+--------------
+
+The results are bit-exact against the reference model (``model/``). Every rounding and saturation is
+defined below. All intermediate sums are exact, because every accumulation fits the 48-bit
+accumulators with margin.
+
+Operators
+~~~~~~~~~
+
+``rnd(x, s)``
+    round half up to s fewer fractional bits: ``floor((x + 2^(s-1)) / 2^s)`` for s >= 1, and x for
+    s = 0.
+
+``sat16(x)``, ``sat32(x)``
+    symmetric saturation to [-(2^15 - 1), 2^15 - 1] and [-(2^31 - 1), 2^31 - 1]. The symmetric range
+    keeps conjugation and negation exact.
+
+``mag(x)``
+    x for x >= 0, and -x - 1 (the bitwise inverse) for x < 0.
+
+``bitlen(m)``
+    the number of bits of an unsigned m (0 for m = 0).
+
+``expo(S)``
+    the block exponent of a set S of parts: ``max(0, bitlen(OR of mag(p) over S) - 15)``. It is the
+    smallest right shift after which every part fits 16 bits before rounding.
+
+Complex products are formed exactly: (a + jb)(c + jd) = (ac - bd) + j(ad + bc). ``conj`` negates the
+Q part. A real scalar times a complex value multiplies both parts. Shifts and ``rnd``, ``sat`` apply to
+each part.
+
+Covariance update
+~~~~~~~~~~~~~~~~~
+
+The covariance of a user is Hermitian, so only ten 8 x 8 blocks are stored: block (br, bc) for
+0 <= br <= bc <= 3, numbered 0 to 9 in the order (0,0), (0,1), (0,2), (0,3), (1,1), (1,2), (1,3),
+(2,2), (2,3), (3,3). Entry (r, c) of the 32 x 32 matrix lies in block (r div 8, c div 8). Diagonal
+blocks are stored whole, all 64 entries.
+
+An entry C is stored with four fewer fractional bits than the sum of products, 32 bits a part, so that
+eight full-scale snapshots fit. With C = 0 before the first snapshot, each snapshot x updates every
+stored entry:
+
+::
+
+    p = x[r] * conj(x[c])                  (33 bits a part)
+    C = sat32(rnd((C << 4) + p, 4))
+
+After the user's last snapshot the block exponent ``e = expo(all parts of all 640 stored entries)``
+scales the matrix to 16 bits:
+
+::
+
+    R16(r, c) = sat16(rnd(C(r, c), e))           for a stored entry (r div 8 <= c div 8)
+    R16(r, c) = conj(R16(c, r))                   otherwise
+
+Within a diagonal block both (r, c) and (c, r) are stored and used as stored; they need not be exact
+conjugates of each other after rounding.
+
+Subspace iteration
+~~~~~~~~~~~~~~~~~~
+
+The start vectors of user u are its own snapshots: column 0 starts from its first snapshot and
+column 1 from its last snapshot, as raw 16-bit samples. Each of I steps computes, for each column l:
+
+::
+
+    v(i)   = sum over j of R16(i, j) * q_l(j)       (exact, under 2^36 a part)
+    v32(i) = sat32(rnd(v(i), 5))
+    a_l(i) = sat16(rnd(v32(i), expo(v32)))
+
+and then orthonormalizes:
+
+::
+
+    q_0 = normalize(a_0)
+    b   = normalize(a_1)                             (two layers only)
+    d   = sum over i of conj(q_0(i)) * b(i)
+    d16 = sat16(rnd(d, 15))
+    w(i) = sat16(rnd((b(i) << 15) - d16 * q_0(i), 15))
+    q_1 = normalize(w)
+
+``normalize(a)`` returns a unit vector with 15 fractional bits (Q1.15):
+
+::
+
+    n = sum over i of (re(a(i))^2 + im(a(i))^2)      (exact)
+    (m, t) = rsqrt(n)
+    q(i) = sat16(rnd(a(i) * m, t))
+
+The final Q of every user is kept for the zero-forcing phase.
+
+Normalizer
+~~~~~~~~~~
+
+The normalizer computes a reciprocal square root (for vector norms) and a reciprocal (for the
+pivots of the factorization), each by a 64-entry or 48-entry table and one Newton step. Both return
+a 16-bit mantissa m, at most 32767, and a shift t.
+
+``rsqrt(n)`` for 1 <= n < 2^38 returns (m, t) with 1/sqrt(n) close to m 2^-15 2^-t, and
+``rsqrt(0)`` returns (0, 0), so that a zero vector normalizes to zero:
+
+::
+
+    t  = (bitlen(n) - 1) div 2                       (so 4^t <= n < 4^(t+1))
+    F  = n << (30 - 2t) if 2t <= 30, else n >> (2t - 30)   (2^30 <= F < 2^32)
+    k  = (F >> 26) - 16                              (0 to 47)
+    Y0 = RSQRT_TABLE[k] = round(2^15 / sqrt(1 + (k + 0.5) / 16))
+    Y2 = rnd(Y0 * Y0, 15)
+    P  = rnd(F * Y2, 30)
+    E  = 3 * 2^15 - P
+    Y1 = rnd(Y0 * E, 16)
+    m  = min(Y1, 32767)
+
+``recip(x)`` for 1 <= x < 2^15 returns (m, t) with 1/x close to m 2^-15 2^-t:
+
+::
+
+    t  = bitlen(x) - 1
+    F  = x << (15 - t)                               (2^15 <= F < 2^16)
+    k  = (F >> 9) - 64                               (0 to 63)
+    Y0 = RECIP_TABLE[k] = round(2^15 / (1 + (k + 0.5) / 64))
+    P  = rnd(F * Y0, 15)
+    E  = 2^16 - P
+    Y1 = rnd(Y0 * E, 15)
+    m  = min(Y1, 32767)
+
+The tables round half up. The model prints both tables, and the RTL holds them as constants.
+
+Zero-forcing
+~~~~~~~~~~~~
+
+With Lt = U L layers and Q the 32 x Lt matrix of the users' final columns, the matrix
+A = G + alpha I is formed in Q2.13 (1.0 is 8192), lower triangle and diagonal only:
+
+::
+
+    G(i, j) = sum over n of conj(q_i(n)) * q_j(n)    (exact, i >= j)
+    A(i, j) = sat16(rnd(G(i, j), 17))                 (i > j)
+    A(j, j) = sat16(rnd(re G(j, j), 17) + ALPHA)      (real)
+
+The factorization keeps E(i, j) = L(i, j) D(j), for j = 0 to Lt-1 and i = j to Lt-1:
+
+::
+
+    E(i, j) = sat16(rnd((A(i, j) << 13) - sum over k < j of E(i, k) * conj(L(j, k)), 13))
+    D(j)    = max(re E(j, j), 1)
+    (m_j, t_j) = recip(D(j))
+    L(i, j) = sat16(rnd(E(i, j) * m_j, t_j + 2))      (i > j)
+
+For each antenna n the row r = (q_0(n), ..., q_(Lt-1)(n)) is solved in Q4.12 (1.0 is 4096):
+
+::
+
+    y(j) = sat16(rnd((conj(r(j)) << 10) - sum over k < j of L(j, k) * y(k), 13))     j ascending
+    s(j) = sat16(rnd(y(j) * m_j, t_j + 2))
+    z(j) = sat16(rnd((s(j) << 13) - sum over k > j of conj(L(k, j)) * z(k), 13))   j descending
+    W(n, j) = conj(z(j))
+
+Weight output
+~~~~~~~~~~~~~
+
+Each layer j is sent left-aligned. With ``h = 15 - bitlen(OR of mag(p) over the 64 parts of the
+layer)``, every part is sent as ``p << h`` and ``wt_exp = 12 + h``, so a weight is
+``wt_data part * 2^-wt_exp``. A layer of zeros is sent with ``wt_exp`` = 27.
+
+Beats go layer by layer, 16 beats a layer, beat b carrying antennas 2b (bits 31:0) and 2b+1
+(bits 63:32), I in the low half of each. ``wt_exp`` and ``wt_tag`` are valid on every beat and
+``wt_last`` marks the job's final beat.
+
+Memory maps
+-----------
+
+All memories are single-port and are written and read on ``clk``. Complex entries keep the I part in
+the low half and the Q part in the high half, as on the chain.
+
+Snapshot buffers
+~~~~~~~~~~~~~~~~
+
+``u_snap0`` and ``u_snap1`` form one ring of 32 slots. Beat b of the snapshot in slot s is stored in
+``u_snap0`` for even b and ``u_snap1`` for odd b, at address 8 s + b div 2. Ingest writes a beat in the
+cycle after it leaves the chain tap, so each buffer is written at most every other cycle. The sequencer
+reads a snapshot one beat a cycle into the snapshot register and holds a read for a cycle when ingest
+writes the same buffer in that cycle. A slot is released as soon as its snapshot is in the register.
+
+Covariance banks
+~~~~~~~~~~~~~~~~
+
+A word of ``u_cov0`` to ``u_cov3`` holds two complex entries of 32 bits a part, entry 0 in bits 63:0 and
+entry 1 in bits 127:64. Entry (r, c) of block b of a covariance copy lies in bank (r + c div 2) mod 4,
+word base + 8 b + 4 (r div 4) + c div 2, entry c mod 2, where r and c are the row and column inside the
+block. Copy 0 has base 0 and copy 1 has base 128. Snapshot k of a user reads copy k mod 2 and writes the
+other copy, so the final matrix is in copy 1 when K is odd and in copy 0 when K is even. The first
+snapshot reads nothing and clears the accumulators instead.
+
+Vectors of 32 entries are kept in the same banks in the layout that four lanes read in one cycle. Entry
+n = 4 k + i of a vector at base W lies in bank (i + k div 2) mod 4, word W + k div 2, entry k mod 2, so a
+vector takes four words in every bank. The small matrices of the factorization are kept one entry a
+word, so that a column can be written without touching its neighbour. Entry (i, j) of such a matrix at
+base W lies in bank (i mod 4 + j) mod 4, word W + 8 (i div 4) + j, entry 0.
+
+.. list-table:: Scratch use of the covariance banks
+   :header-rows: 1
+
+   * - Words
+     - Covariance update and iteration
+     - Zero-forcing
+   * - 0 to 15
+     - copy 0
+     - A, lower triangle (matrix layout)
+   * - 16 to 31
+     - copy 0
+     - E = L D, lower triangle (matrix layout)
+   * - 32 to 63
+     - copy 0
+     - y, then s, then z of layer j at 32 + 4 j
+   * - 64 to 79
+     - copy 0
+     - unused
+   * - 80 to 111
+     - Q of layer g at 80 + 4 g
+     - Q, read only
+   * - 112 to 115
+     - V of column 0 (32 bits a part)
+     - unused
+   * - 116 to 119
+     - V of column 1
+     - unused
+   * - 120 to 123
+     - b of Gram-Schmidt
+     - unused
+   * - 124 to 127
+     - w of Gram-Schmidt
+     - unused
+   * - 128 to 207
+     - copy 1
+     - unused
+   * - 208 to 255
+     - unused
+     - unused
+
+Vectors and the factorization entries are 16-bit values stored sign-extended in 32-bit parts. Q of a
+user stays in its words after the user's last iteration, and the zero-forcing phase reads all layers
+from there.
+
+Eigenvector and weight memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_eig`` holds the start vector of column 0 of each user at address 32 g + n, layer g = u L, antenna n.
+It is written while the user's first snapshot is loaded into the snapshot register, one antenna a cycle,
+so that the snapshot's slot can be released at once. Column 1 starts from the last snapshot, which is
+still in the snapshot register when the iteration begins, so it needs no copy. The iterated Q is kept in
+the covariance banks, because the lanes read and write it four entries a cycle.
+
+``u_wgt`` holds W(n, j) at address 32 j + n, as 16-bit parts before the layer shift. The weight output
+reads it two entries a beat and shifts each part by the layer's h on the way to the port.
+
+Snapshot register
+~~~~~~~~~~~~~~~~~
+
+The snapshot register has 32 entries of 16-bit complex values. Its broadcast port gives all lanes the
+same entry, and lane port i gives lane i entry 4 g + i for a group g that is common to all lanes.
+
+.. list-table:: Snapshot register contents
+   :header-rows: 1
+
+   * - Phase
+     - Contents
+   * - covariance update
+     - the snapshot being added
+   * - V = R Q
+     - q of the column being multiplied
+   * - Gram-Schmidt
+     - the new q_0, then the new q_1
+   * - Gram matrix
+     - q_i of the row being formed
+   * - factorization and substitution
+     - L(i, j) at entry i (i - 1) / 2 + j
+
+Lane pipeline
+-------------
+
+Every operation of every phase goes through one pipeline of nine stages. The sequencer issues at most
+one operation a cycle, and the operation's control word travels with it, so each stage takes its own
+fields. Each lane stage has its own clock gate, enabled by the stage's valid bit, and the read and
+result registers of the covariance port are gated the same way.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - 0
+     - sequencer, covariance port
+     - bank addresses (one word from every bank, or from two neighbouring banks for a transposed block)
+   * - 1
+     - covariance banks
+     - read, and the word registered beside its bank
+   * - 2
+     - covariance port, snapshot register
+     - bank mux, entry select, conjugate, block scaling to 16 bits, and the unscaled old entry; the
+       snapshot register's ports; all into the lane's operand registers
+   * - 3
+     - lane
+     - operand select and the four 16 x 16 products
+   * - 4
+     - lane
+     - 33-bit real and imaginary sums, with B conjugated if asked
+   * - 5
+     - lane
+     - 48-bit accumulate from zero, from the old entry shifted left, or onto itself, adding or
+       subtracting the product
+   * - 6
+     - covariance port
+     - sum of all lane accumulators into lane 0, for dot products
+   * - 7
+     - covariance port
+     - round half up, add ``ALPHA`` on the Gram diagonal, saturate to 32 or 16 bits; block exponent
+   * - 8
+     - covariance port, snapshot register, weight output
+     - bank write, snapshot register write, weight memory write, normalizer start for a pivot
+
+The conjugate of B costs nothing in the multiplier, because a x conj(b) only changes two signs of the
+sums. This matters for the covariance update, where B is a raw sample that may be -32768. The normalizer
+starts in stage 7 for a vector norm (from the lane sum) and in stage 8 for a pivot (from the rounded
+D(j)), and returns its result six cycles later.
+
+.. list-table:: Operands by phase
+   :header-rows: 1
+
+   * - Operation
+     - A
+     - B
+     - Accumulate
+     - Result
+   * - covariance update
+     - x(r), lane port
+     - conj x(c), broadcast
+     - (C << 4) + p
+     - rnd 4, sat32, to the other copy
+   * - V = R Q
+     - R16(i, j), banks
+     - q(j), broadcast
+     - sum over j
+     - rnd 5, sat32, to V
+   * - vector norm
+     - a(i), banks
+     - conj a(i), banks
+     - sum over i, all lanes
+     - to the normalizer
+   * - normalize
+     - a(i), banks
+     - m, scalar
+     - a m
+     - rnd t, sat16
+   * - projection d
+     - b(i), banks
+     - conj q_0(i), lane port
+     - sum over i, all lanes
+     - rnd 15, sat16, to d16
+   * - w
+     - q_0(i), lane port
+     - d16, scalar
+     - (b << 15) - p
+     - rnd 15, sat16, to w
+   * - Gram
+     - q_j(n), banks
+     - conj q_i(n), lane port
+     - sum over n, all lanes
+     - rnd 17, + ``ALPHA``, sat16, to A
+   * - factorization
+     - E(i, k), banks
+     - conj L(j, k), broadcast
+     - (A << 13) - sum
+     - rnd 13, sat16, to E
+   * - L
+     - E(i, j), banks
+     - m_j, scalar
+     - E m_j
+     - rnd t_j + 2, sat16, to the register
+   * - forward
+     - y(k), banks
+     - L(j, k), broadcast
+     - (conj q_j << 10) - sum
+     - rnd 13, sat16, to y
+   * - scale
+     - y(j), banks
+     - m_j, scalar
+     - y m_j
+     - rnd t_j + 2, sat16, to s
+   * - back
+     - z(k), banks
+     - conj L(k, j), broadcast
+     - (s << 13) - sum
+     - rnd 13, sat16, to z
+   * - weight copy
+     - conj z(j), banks
+     - 1, scalar
+     - z
+     - sat16, to ``u_wgt``
+
+Where the old entry and the product operand would both come from the banks (factorization and
+substitution), the old entry is loaded in an operation of its own with B set to zero.
+
+A bank cannot be read and written in one cycle. Results are written in stage 8, so the sequencer holds
+an operation that reads the banks for a cycle when stage 7 holds a bank write. In the covariance update
+and in V = R Q the writes fall in the cycles in which the read word is reused, and nothing is held. A
+step that reads what the step before it wrote waits until all nine stages are empty.
+
+Sequencer
+---------
+
+The sequencer works on the head descriptor of the job queue and takes a copy of its configuration when
+the job starts. For each user it loads each snapshot once it is stored, adds it to the covariance,
+and runs the iteration. After the last user it runs the zero-forcing phases and writes W and the layer
+exponents. It then waits until the job is confirmed and starts the weight stream. When the last beat is
+taken it raises the job-done event with the job's tag, releases the job's slots and pops the descriptor.
+
+Within an iteration with two layers, column 1 is multiplied first, because its q is already in the
+snapshot register (the last snapshot in the first step, and the q_1 just written by Gram-Schmidt after
+that). Column 0 follows, after its q is loaded from the eigenvector memory in the first step or copied
+from its scratch words in later steps. Gram-Schmidt then runs as eight vector operations: the two norms,
+q_0 (also into the snapshot register), b, the projection d, w, the norm of w, and q_1 (also into the
+snapshot register). With one layer only the norm of column 0 and q_0 are needed.
+
+.. list-table:: Cycles of a full job (U = 4, L = 2, K = 8, I = 4, ``wt_ready`` high)
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+   * - sequencer start after the job's first beat
+     - 4
+   * - waits for stored snapshots, mostly the first one
+     - 47
+   * - snapshot loads: 32 x 16, 4 x 16 more at half rate, 18 held for ingest writes
+     - 594
+   * - covariance update: 32 x 160
+     - 5,120
+   * - block exponents: 4 x 10
+     - 40
+   * - V = R Q: 32 x 256, and 108 waiting for the pipeline before a pass
+     - 8,300
+   * - drains after V = R Q: 32 x 10
+     - 320
+   * - q_0 start vectors from ``u_eig``: 4 x 32
+     - 128
+   * - q_0 copies into the snapshot register: 12 x 8
+     - 96
+   * - Gram-Schmidt operations and their waits: 16 x 99
+     - 1,584
+   * - iteration step control: 16 x 26
+     - 416
+   * - Gram matrix, with the loads of q_i
+     - 545
+   * - factorization
+     - 263
+   * - forward substitution
+     - 370
+   * - scaling by 1 / D
+     - 88
+   * - back substitution
+     - 378
+   * - weight copy into ``u_wgt`` with the layer exponents
+     - 275
+   * - confirmation check
+     - 1
+   * - weight stream: 128 beats at two cycles a beat, and the read latency
+     - 258
+   * - total, first beat of the job to its last weight beat
+     - 18,827
+
+The rows come from the state trace of the full job in simulation. The limit is 20,000 cycles. Other
+shapes follow from the same rows. The covariance update costs 177 cycles a snapshot plus 26 a user. A
+user-iteration costs 674 cycles with two layers and 308 with one. The zero-forcing phases grow with
+Lt = U L: the Gram matrix as 8 Lt (Lt + 1) / 2 plus about 18 Lt for the loads of q_i, each substitution
+as 8 Lt (Lt + 1) / 2 plus its stalls and drains, and the weight copy and the stream as 32 Lt each. With
+U = 4, L = 1, K = 8 and I = 4, for example, the job takes 11,727 cycles.
+
+Failed jobs
+~~~~~~~~~~~
+
+A job whose descriptor turns failed is dropped at once, in whatever phase the sequencer is, except the
+weight stream, which only a confirmed job reaches. The sequencer sets ``slot_rd_ptr`` to the job's
+first slot plus its snapshot count, pops the descriptor and goes idle. Operations already in the
+pipeline finish into scratch words, which the next job overwrites before it reads them, and no weights
+are sent. The next descriptor is read one cycle after the pop.
