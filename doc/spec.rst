@@ -173,7 +173,10 @@ Normalizer
 ~~~~~~~~~~
 
 The normalizer computes a reciprocal square root (for vector norms) and a reciprocal (for the
-pivots of the factorization), each by a 64-entry or 48-entry table and one Newton step. Both return
+pivots of the factorization), each by a table (96 entries for the reciprocal square root, 64 for the
+reciprocal) and one Newton step. One Newton step roughly squares the relative error of the table, so
+the reciprocal square root needs steps of 1/32 to stay below 2^-13 over the whole range (its worst
+case is 2^-13.15, and the reciprocal's 2^-13.74). Both return
 a 16-bit mantissa m, at most 32767, and a shift t.
 
 ``rsqrt(n)`` for 1 <= n < 2^38 returns (m, t) with 1/sqrt(n) close to m 2^-15 2^-t, and
@@ -183,8 +186,8 @@ a 16-bit mantissa m, at most 32767, and a shift t.
 
     t  = (bitlen(n) - 1) div 2                       (so 4^t <= n < 4^(t+1))
     F  = n << (30 - 2t) if 2t <= 30, else n >> (2t - 30)   (2^30 <= F < 2^32)
-    k  = (F >> 26) - 16                              (0 to 47)
-    Y0 = RSQRT_TABLE[k] = round(2^15 / sqrt(1 + (k + 0.5) / 16))
+    k  = (F >> 25) - 32                              (0 to 95)
+    Y0 = RSQRT_TABLE[k] = round(2^15 / sqrt(1 + (k + 0.5) / 32))
     Y2 = rnd(Y0 * Y0, 15)
     P  = rnd(F * Y2, 30)
     E  = 3 * 2^15 - P
@@ -257,10 +260,11 @@ Snapshot buffers
 ~~~~~~~~~~~~~~~~
 
 ``u_snap0`` and ``u_snap1`` form one ring of 32 slots. Beat b of the snapshot in slot s is stored in
-``u_snap0`` for even b and ``u_snap1`` for odd b, at address 8 s + b div 2. Ingest writes a beat in the
-cycle after it leaves the chain tap, so each buffer is written at most every other cycle. The sequencer
-reads a snapshot one beat a cycle into the snapshot register and holds a read for a cycle when ingest
-writes the same buffer in that cycle. A slot is released as soon as its snapshot is in the register.
+``u_snap0`` for even b and ``u_snap1`` for odd b, at address 8 s + b div 2. Because a burst alternates
+between the two buffers, each buffer is written at most every other cycle. The sequencer reads a
+snapshot one beat a cycle into the snapshot register and holds a read for a cycle when ingest writes
+the same buffer in that cycle, since ingest writes always win. A slot is released as soon as its
+snapshot is in the register.
 
 Covariance banks
 ~~~~~~~~~~~~~~~~
@@ -378,8 +382,8 @@ result registers of the covariance port are gated the same way.
      - read, and the word registered beside its bank
    * - 2
      - covariance port, snapshot register
-     - bank mux, entry select, conjugate, block scaling to 16 bits, and the unscaled old entry; the
-       snapshot register's ports; all into the lane's operand registers
+     - bank mux, entry select, conjugate and block scaling into the lane's operand registers, with the
+       unscaled old entry and the snapshot register's ports beside them
    * - 3
      - lane
      - operand select and the four 16 x 16 products
@@ -395,7 +399,8 @@ result registers of the covariance port are gated the same way.
      - sum of all lane accumulators into lane 0, for dot products
    * - 7
      - covariance port
-     - round half up, add ``ALPHA`` on the Gram diagonal, saturate to 32 or 16 bits; block exponent
+     - round half up, add ``ALPHA`` on the Gram diagonal, saturate to 32 or 16 bits, track the block
+       exponent
    * - 8
      - covariance port, snapshot register, weight output
      - bank write, snapshot register write, weight memory write, normalizer start for a pivot
@@ -512,23 +517,23 @@ snapshot register). With one layer only the norm of column 0 and q_0 are needed.
      - 4
    * - waits for stored snapshots, mostly the first one
      - 47
-   * - snapshot loads: 32 x 16, 4 x 16 more at half rate, 18 held for ingest writes
+   * - snapshot loads (32 x 16, 4 x 16 more at half rate, 18 held for ingest writes)
      - 594
-   * - covariance update: 32 x 160
+   * - covariance update (32 x 160)
      - 5,120
-   * - block exponents: 4 x 10
+   * - block exponents (4 x 10)
      - 40
-   * - V = R Q: 32 x 256, and 108 waiting for the pipeline before a pass
+   * - V = R Q (32 x 256, and 108 waiting for the pipeline before a pass)
      - 8,300
-   * - drains after V = R Q: 32 x 10
+   * - drains after V = R Q (32 x 10)
      - 320
-   * - q_0 start vectors from ``u_eig``: 4 x 32
+   * - q_0 start vectors from ``u_eig`` (4 x 32)
      - 128
-   * - q_0 copies into the snapshot register: 12 x 8
+   * - q_0 copies into the snapshot register (12 x 8)
      - 96
-   * - Gram-Schmidt operations and their waits: 16 x 99
+   * - Gram-Schmidt operations and their waits (16 x 99)
      - 1,584
-   * - iteration step control: 16 x 26
+   * - iteration step control (16 x 26)
      - 416
    * - Gram matrix, with the loads of q_i
      - 545
@@ -544,7 +549,7 @@ snapshot register). With one layer only the norm of column 0 and q_0 are needed.
      - 275
    * - confirmation check
      - 1
-   * - weight stream: 128 beats at two cycles a beat, and the read latency
+   * - weight stream (128 beats at two cycles a beat, and the read latency)
      - 258
    * - total, first beat of the job to its last weight beat
      - 18,827
@@ -552,8 +557,9 @@ snapshot register). With one layer only the norm of column 0 and q_0 are needed.
 The rows come from the state trace of the full job in simulation. The limit is 20,000 cycles. Other
 shapes follow from the same rows. The covariance update costs 177 cycles a snapshot plus 26 a user. A
 user-iteration costs 674 cycles with two layers and 308 with one. The zero-forcing phases grow with
-Lt = U L: the Gram matrix as 8 Lt (Lt + 1) / 2 plus about 18 Lt for the loads of q_i, each substitution
-as 8 Lt (Lt + 1) / 2 plus its stalls and drains, and the weight copy and the stream as 32 Lt each. With
+Lt = U L. The Gram matrix takes 8 Lt (Lt + 1) / 2 cycles plus about 18 Lt for the loads of q_i, each
+substitution 8 Lt (Lt + 1) / 2 plus its stalls and drains, and the weight copy and the stream 32 Lt
+each. With
 U = 4, L = 1, K = 8 and I = 4, for example, the job takes 11,727 cycles.
 
 Failed jobs
