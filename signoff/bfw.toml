@@ -1,0 +1,28 @@
+include = "signoff/bfw.limits.toml"
+design = "designs/bfw.json"
+
+[files]
+synth = "build/flow/bfw/results/asap7/bfw/base/1_2_yosys.v"
+odb = "build/flow/bfw/results/asap7/bfw/base/6_final.odb"
+gds = "build/flow/bfw/results/asap7/bfw/base/6_final.gds"
+
+# Macro models: the kit's fakeram model ORs writes and fakeram7_256x32 ships a stub
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bfw_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfw_shift.sdc"]
