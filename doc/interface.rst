@@ -240,8 +240,11 @@ with wait states until the earlier crossing has finished.
 The slave learns that the compute domain is in reset through a two-stage synchronizer of ``rst_n``.
 While that copy is low the slave starts no crossing, and a transfer that is waiting ends with ERROR.
 After the compute side leaves reset it answers a request that is already high with an error
-acknowledge, without acting on it. So a transfer in progress when ``rst_n`` falls always ends with
-ERROR, however short the reset, and it never changes a register.
+acknowledge, without acting on it, and it holds that acknowledge for 15 ``clk`` cycles so that the
+slave sees it. So a transfer that the compute side has not yet carried out when ``rst_n`` falls ends
+with ERROR, however short the reset, and changes nothing. A transfer that it had already carried out
+ends with OKAY, and the reset then clears the register as it clears all others. The boundary lies
+about three ``hclk`` cycles into the data phase, where the acknowledge crosses back.
 
 A transfer taken in the first ``hclk`` cycle after ``rst_n`` is released ends with ERROR and changes
 nothing. From the fourth ``hclk`` cycle after the release on, transfers are taken. In between,
