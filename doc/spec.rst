@@ -379,36 +379,45 @@ result registers of the covariance port are gated the same way.
      - bank addresses (one word from every bank, or from two neighbouring banks for a transposed block)
    * - 1
      - covariance banks
-     - read, and the word registered beside its bank
+     - read, and the word registered beside its bank, with each lane's bank and half select decoded
    * - 2
      - covariance port, snapshot register
      - bank mux, entry select, conjugate and block scaling into the lane's operand registers, with the
        unscaled old entry and the snapshot register's ports beside them
    * - 3
      - lane
-     - operand select and the four 16 x 16 products
+     - operand select, radix-4 Booth partial products of the four 16 x 16 products, with B
+       conjugated if asked, compressed to three carry-save rows for each part; conjugate of the old
+       entry
    * - 4
      - lane
-     - 33-bit real and imaginary sums, with B conjugated if asked
+     - 33-bit real and imaginary sums, inverted for a subtraction, and the accumulator base (zero or
+       the old entry shifted left)
    * - 5
      - lane
-     - 48-bit accumulate from zero, from the old entry shifted left, or onto itself, adding or
-       subtracting the product
+     - 48-bit accumulate onto the base or onto itself, adding or subtracting the product; the
+       rounding constant of the operation is prepared
    * - 6
      - covariance port
-     - sum of all lane accumulators into lane 0, for dot products
+     - rounding constant added to every lane, and the sum of all lane accumulators into lane 0 for
+       dot products
    * - 7
      - covariance port
-     - round half up, add ``ALPHA`` on the Gram diagonal, saturate to 32 or 16 bits, track the block
-       exponent
+     - shift by the rounding amount, saturate to 32 or 16 bits
    * - 8
      - covariance port, snapshot register, weight output
-     - bank write, snapshot register write, weight memory write, normalizer start for a pivot
+     - bank write, snapshot register write, weight memory write, normalizer start for a pivot,
+       block exponent tracking
 
-The conjugate of B costs nothing in the multiplier, because a x conj(b) only changes two signs of the
-sums. This matters for the covariance update, where B is a raw sample that may be -32768. The normalizer
-starts in stage 7 for a vector norm (from the lane sum) and in stage 8 for a pivot (from the rounded
-D(j)), and returns its result six cycles later.
+The conjugate of B costs nothing in the multiplier, because a x conj(b) only changes which of the two
+products of each part is subtracted, and a product is subtracted by negating its Booth digits. This
+matters for the covariance update, where B is a raw sample that may be -32768. Block scaling conjugates
+in the same way: rounding ~2x in place of 2x gives exactly the negated result, so no adder is needed.
+The rounding constant 2^(s-1) of a write-back, and ``ALPHA`` 2^17 on the Gram diagonal, enter with the
+lane sum in stage 6, so that stage 7 only shifts and saturates. The block exponent is tracked from the
+result registers in stage 8, and the layer exponent of the weight output is written a cycle after the
+layer's last entry. The normalizer starts in stage 7 for a vector norm (from the lane sum) and in
+stage 8 for a pivot (from the rounded D(j)), and returns its result seven cycles later.
 
 .. list-table:: Operands by phase
    :header-rows: 1
@@ -498,8 +507,9 @@ Sequencer
 The sequencer works on the head descriptor of the job queue and takes a copy of its configuration when
 the job starts. For each user it loads each snapshot once it is stored, adds it to the covariance,
 and runs the iteration. After the last user it runs the zero-forcing phases and writes W and the layer
-exponents. It then waits until the job is confirmed and starts the weight stream. When the last beat is
-taken it raises the job-done event with the job's tag, releases the job's slots and pops the descriptor.
+exponents. It then waits until the job is confirmed and starts the weight stream. In the cycle after the
+last beat is taken it raises the job-done event with the job's tag, releases the job's slots and pops the
+descriptor. The weight output registers that event, so that ``wt_ready`` reaches only the output queue.
 
 Within an iteration with two layers, column 1 is multiplied first, because its q is already in the
 snapshot register (the last snapshot in the first step, and the q_1 just written by Gram-Schmidt after
@@ -531,14 +541,14 @@ snapshot register). With one layer only the norm of column 0 and q_0 are needed.
      - 128
    * - q_0 copies into the snapshot register (12 x 8)
      - 96
-   * - Gram-Schmidt operations and their waits (16 x 99)
-     - 1,584
+   * - Gram-Schmidt operations and their waits (16 x 101)
+     - 1,616
    * - iteration step control (16 x 26)
      - 416
    * - Gram matrix, with the loads of q_i
      - 545
    * - factorization
-     - 263
+     - 271
    * - forward substitution
      - 370
    * - scaling by 1 / D
@@ -552,15 +562,15 @@ snapshot register). With one layer only the norm of column 0 and q_0 are needed.
    * - weight stream (128 beats at two cycles a beat, and the read latency)
      - 258
    * - total, first beat of the job to its last weight beat
-     - 18,827
+     - 18,867
 
 The rows come from the state trace of the full job in simulation. The limit is 20,000 cycles. Other
 shapes follow from the same rows. The covariance update costs 177 cycles a snapshot plus 26 a user. A
-user-iteration costs 674 cycles with two layers and 308 with one. The zero-forcing phases grow with
+user-iteration costs 676 cycles with two layers and 309 with one. The zero-forcing phases grow with
 Lt = U L. The Gram matrix takes 8 Lt (Lt + 1) / 2 cycles plus about 18 Lt for the loads of q_i, each
 substitution 8 Lt (Lt + 1) / 2 plus its stalls and drains, and the weight copy and the stream 32 Lt
 each. With
-U = 4, L = 1, K = 8 and I = 4, for example, the job takes 11,727 cycles.
+U = 4, L = 1, K = 8 and I = 4, for example, the job takes 11,747 cycles.
 
 Failed jobs
 ~~~~~~~~~~~
