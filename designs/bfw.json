@@ -56,7 +56,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=shapes",
+      "+test=framing",
+      "+test=ahb",
+      "+test=compute_reset",
+      "+test=compute_reset +seed=4",
+      "+test=fabric_reset",
+      "+test=fabric_reset +seed=6",
+      "+test=ready",
+      "+test=ready +seed=3",
+      "+test=config",
+      "+test=fullscale"
     ]
   },
   "spec": "doc/spec.rst",
