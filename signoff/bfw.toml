@@ -26,3 +26,10 @@ sdc = ["constraints/bfw_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bfw_shift.sdc"]
+
+# Scan chains are stitched after placement; the RTL declares the ports and ties scan_out low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "full scan is inserted by the flow after placement; functional mode holds scan_en and test_mode low"
