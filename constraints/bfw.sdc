@@ -1,0 +1,23 @@
+# bfw implementation constraints: functional clocks, with scan_en and test_mode left free so that the
+# flow also repairs hold on the shift paths
+create_clock -name clk -period 941 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+set chain_budget 612
+set weight_budget 425
+set ahb_budget 1250
+set chain_load 6
+set compute_half [expr {0.5 * [get_property [get_clocks clk] period]}]
+set fabric_half [expr {0.5 * [get_property [get_clocks hclk] period]}]
+
+# The flow reads a copy of this file from its results folder, so it names the folder itself.
+if {[info exists ::env(BFW_CONSTRAINTS)]} {
+  source [file join $::env(BFW_CONSTRAINTS) bfw_interface.sdc]
+} else {
+  source [file join [file dirname [info script]] bfw_interface.sdc]
+}

@@ -1,0 +1,124 @@
+# bfw physical flow, included by the top-level Makefile
+
+# Each stage runs through flow/stamp.py and ORFS's do- targets, so content, not dates, decides what is redone.
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 8
+FLOW_PYTHON ?= python3
+BFW_BUILD ?= $(FLOW_ROOT)/build/flow/bfw
+
+FLOW_RESULTS = $(BFW_BUILD)/results/asap7/bfw/base
+FLOW_STAMPS = $(BFW_BUILD)/stamps
+FLOW_FLOORPLAN = $(BFW_BUILD)/floorplan
+FLOW_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
+FLOW_CONFIG = $(FLOW_ROOT)/flow/config.mk
+
+# DONT_USE_CELLS must be given here: the platform's config.mk overwrites the design's value.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+       FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) BFW_BUILD=$(BFW_BUILD) \
+       DONT_USE_CELLS='$(FLOW_DONT_USE)'
+STAMP = $(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py
+
+BFW_ROOT := $(FLOW_ROOT)
+include $(FLOW_ROOT)/flow/sources.mk
+
+FLOW_SDC = $(FLOW_ROOT)/constraints/bfw.sdc $(FLOW_ROOT)/constraints/bfw_interface.sdc
+SYNTH_SETTINGS = $(FLOW_ROOT)/flow/synth.mk $(FLOW_ROOT)/flow/sources.mk
+knobs = $(foreach knob,$(1),$(knob)=$($(knob)))
+SYNTH_KNOBS = $(call knobs,ABC_AREA SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE)
+PLACE_KNOBS = $(call knobs,PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN)
+REPAIR_KNOBS = $(call knobs,HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT)
+FLOORPLAN_SCRIPTS = $(FLOW_CONFIG) $(addprefix $(FLOW_ROOT)/flow/,floorplan.mk floorplan.py pins.tcl macros.tcl \
+                    pdn.tcl parasitics.tcl post_floorplan.tcl scan_replace.tcl)
+PLACE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,place.mk post_global_place.tcl scan_stitch.tcl timing_report.tcl \
+                checks.tcl)
+
+# The floorplan's own setup repair sees no wires and took ten minutes on 53,000 cells. With this margin
+# it leaves the netlist to the repairs after placement.
+FLOORPLAN_SETUP_MARGIN ?= -2000
+
+FLOW_SELF = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: synth floorplan place place-detail cts signoff-early check-floorplan check-floorplan-misses flow-ci \
+        flow-synth-steps flow-floorplan-steps flow-place-steps
+
+# Synthesis. Yosys sees only the clock periods of the SDC, so an edit elsewhere in it redoes the last step alone.
+FLOW_PERIODS = $(shell grep -h -- '-period' $(FLOW_ROOT)/constraints/bfw.sdc)
+
+synth:
+	@mkdir -p $(FLOW_STAMPS)
+	$(STAMP) $(FLOW_STAMPS)/yosys --inputs $(BFW_RTL) $(SYNTH_SETTINGS) \
+	  --text '$(FLOW_DONT_USE)' '$(SYNTH_KNOBS)' '$(FLOW_PERIODS)' \
+	  --outputs $(FLOW_RESULTS)/1_2_yosys.v -- \
+	  $(ORFS) do-yosys-canonicalize do-yosys
+	$(STAMP) $(FLOW_STAMPS)/synth --inputs $(FLOW_STAMPS)/yosys $(FLOW_SDC) \
+	  --outputs $(FLOW_RESULTS)/1_synth.odb -- $(FLOW_SELF) flow-synth-steps
+
+flow-synth-steps:
+	cp $(FLOW_ROOT)/constraints/bfw.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# Floorplan: die, macros, taps, power grid and scan flops
+floorplan: synth
+	$(STAMP) $(FLOW_STAMPS)/floorplan --inputs $(FLOW_STAMPS)/synth $(FLOORPLAN_SCRIPTS) \
+	  --text 'FLOORPLAN_SETUP_MARGIN=$(FLOORPLAN_SETUP_MARGIN)' \
+	  --outputs $(FLOW_RESULTS)/2_floorplan.odb -- $(FLOW_SELF) flow-floorplan-steps
+
+flow-floorplan-steps:
+	mkdir -p $(FLOW_FLOORPLAN)
+	openroad -python -exit $(FLOW_ROOT)/flow/floorplan.py $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN)
+	$(ORFS) SETUP_SLACK_MARGIN=$(FLOORPLAN_SETUP_MARGIN) do-floorplan
+
+# Global placement, then the flow's own checks on the placed database
+place: floorplan
+	$(STAMP) $(FLOW_STAMPS)/place --inputs $(FLOW_STAMPS)/floorplan $(PLACE_SCRIPTS) --text '$(PLACE_KNOBS)' \
+	  --outputs $(FLOW_PLACED) -- $(FLOW_SELF) flow-place-steps
+
+flow-place-steps:
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/checks.tcl RUN_LOG_NAME_STEM=3_9_checks BFW_CHECK_ODB=$(FLOW_PLACED)
+
+# Repair and detailed placement, for timing work outside CI
+place-detail: place
+	$(STAMP) $(FLOW_STAMPS)/place-detail --inputs $(FLOW_STAMPS)/place \
+	  $(addprefix $(FLOW_ROOT)/flow/,post_detail_place.tcl timing_report.tcl) --text '$(REPAIR_KNOBS)' \
+	  --outputs $(FLOW_RESULTS)/3_place.odb -- \
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: place-detail
+	$(STAMP) $(FLOW_STAMPS)/cts --inputs $(FLOW_STAMPS)/place-detail \
+	  $(addprefix $(FLOW_ROOT)/flow/,cts.mk pre_cts.tcl post_cts.tcl timing_report.tcl) --text '$(REPAIR_KNOBS)' \
+	  --outputs $(FLOW_RESULTS)/4_cts.odb -- $(ORFS) do-cts
+
+# Constraints and taps of the placed database against the sign-off limits
+signoff-early: place
+	cd $(FLOW_ROOT) && signoff run signoff/bfw.toml -j $(FLOW_CORES) --out $(BFW_BUILD)/signoff-early --early $(FLOW_PLACED)
+
+check-floorplan: place
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --odb $(FLOW_RESULTS)/2_floorplan.odb --config $(FLOW_CONFIG) \
+	  --stage floorplan
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --odb $(FLOW_PLACED) --config $(FLOW_CONFIG) --require-scan
+
+# CI places without timing or routability drive: the checks need a legal floorplan and placement, not
+# closure, and the two cut global placement from ten minutes to two on 75,000 cells.
+flow-ci:
+	$(FLOW_SELF) place check-floorplan signoff-early GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
+# The floorplan check must fail on a moved pin, a signal layer above M7 and a missing database
+FLOW_MISSES = $(BFW_BUILD)/misses
+check-floorplan-misses: place
+	mkdir -p $(FLOW_MISSES)
+	printf 'read_db %s\nwrite_def %s\n' $(FLOW_PLACED) $(FLOW_MISSES)/placed.def > $(FLOW_MISSES)/export.tcl
+	openroad -no_init -exit $(FLOW_MISSES)/export.tcl > $(FLOW_MISSES)/export.log
+	sed '/^ *- chain_out_data\[5\] /,/;/ s/PLACED ( \([0-9]*\) [0-9]* )/PLACED ( \1 99999 )/' \
+	  $(FLOW_MISSES)/placed.def > $(FLOW_MISSES)/pin_moved.def
+	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' $(FLOW_CONFIG) > $(FLOW_MISSES)/config_m8.mk
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_MISSES)/placed.def --config $(FLOW_CONFIG)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_MISSES)/pin_moved.def --config $(FLOW_CONFIG); \
+	  test $$? -eq 1
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_MISSES)/placed.def --config $(FLOW_MISSES)/config_m8.mk; \
+	  test $$? -eq 1
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --odb $(FLOW_MISSES)/missing.odb --config $(FLOW_CONFIG); \
+	  test $$? -eq 2

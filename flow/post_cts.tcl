@@ -1,0 +1,66 @@
+# SRAMs back on the register tree, then port budgets against the built tree and timing repair
+
+global sram_clock_nets
+set block [ord::get_db_block]
+
+# The leaf of the SRAM's own clock net nearest to its clock pin; the net itself if it has no tree
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+foreach entry $sram_clock_nets {
+  lassign $entry inst original
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best $original
+  set best_distance inf
+  foreach net [$block getNets] {
+    if {$net eq $original || [tree_root $net] ne $original} continue
+    set has_register 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        set has_register 1
+      }
+    }
+    if {!$has_register || $driver eq ""} continue
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts "cts: [$inst getName] clocked from [$best getName]"
+}
+
+# Port delays now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(BFW_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set timing_report $::env(REPORTS_DIR)/4_cts_timing.rpt
+source $::env(BFW_ROOT)/flow/timing_report.tcl
