@@ -78,7 +78,7 @@ First review
      - Three lanes need about 22,800 cycles, over 20,000; the bank map has no five-lane form.
      - medium
      - ``LANES`` is 4; five would be an architecture change with its own review.
-     - trial synthesis record with the share of one lane and the counts at 3, 4 and 5
+     - run record r01: the share of one lane and the counts at 3, 4 and 5
    * - R10
      - 0.5% IR drop for the pair is below what any feed at 50 um bump pitch drops.
      - medium

@@ -580,3 +580,166 @@ weight stream, which only a confirmed job reaches. The sequencer sets ``slot_rd_
 first slot plus its snapshot count, pops the descriptor and goes idle. Operations already in the
 pipeline finish into scratch words, which the next job overwrites before it reads them, and no weights
 are sent. The next descriptor is read one cycle after the pop.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` (941 ps) clocks everything but the AHB slave, which runs on ``hclk`` (2.5 ns). The two are
+asynchronous. Every register that software sees lives in the compute domain, so only the slave's
+handshake, the compute reset and the interrupt cross between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - ``req``
+     - ``hclk`` to ``clk``
+     - two-stage synchronizer in ``bfw_regs``
+   * - ``req_addr``, ``req_write``, ``req_strb``, ``req_wdata``
+     - ``hclk`` to ``clk``
+     - held steady while ``req`` is high, sampled after the synchronized ``req`` rises
+   * - ``ack``
+     - ``clk`` to ``hclk``
+     - two-stage synchronizer in ``bfw_ahb``
+   * - ``ack_err``, ``ack_rdata``
+     - ``clk`` to ``hclk``
+     - held steady while ``ack`` is high
+   * - ``rst_n``
+     - pin to ``hclk``
+     - two-stage synchronizer in ``bfw_ahb``; it only tells the slave that the compute domain is in
+       reset
+   * - ``irq_level``
+     - ``clk`` to ``hclk``
+     - two-stage synchronizer in ``bfw_ahb``
+
+The handshake has four phases. The slave captures a transfer, raises ``req`` and holds ``hreadyout``
+low. The compute side acts on the rising edge of its synchronized copy and raises ``ack`` with the
+read data and an error flag. The slave ends the transfer when it sees ``ack``, drops ``req``, and the
+compute side drops ``ack``. A round trip takes about four ``hclk`` cycles.
+
+Both resets are synchronous and active low, and each reaches its flip-flops straight from the pin,
+because a synchronizer would let the first transfer after the release meet a block still in reset.
+Every reset flip-flop has a synchronous reset, since the kit's scan flip-flops have none that is
+asynchronous. The synchronizers themselves have no reset, so that each copy always follows its source.
+
+A compute reset alone clears jobs, credits, configuration, ingest, the sequencer and the weight port.
+A fabric reset alone returns the slave to idle and leaves the compute domain running. The crossing
+registers of the slave (request, address, data) are cleared only when the compute domain is also in
+reset, so a crossing that is under way finishes through a fabric reset. The outcome of every access
+around a reset is in the interface document.
+
+The chain registers have no reset. A neighbour in reset therefore passes the chain through unchanged,
+and every beat leaves exactly three cycles after it arrives.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 941 ps, ``hclk`` 2.5 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+
+In ``shift`` every clock gate is held open by ``test_mode`` and the flip-flops form nine chains:
+chains 0 to 7 on ``clk`` and chain 8 on ``hclk``. No chain crosses a clock domain, and none ends on
+the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The core is sized from synthesis at 52% utilization, counting standard cells and SRAMs over the
+core, with a width 1.4 times its height. The floorplan generator (``flow/floorplan.py``) reads the
+synthesized netlist, computes the core and places the SRAMs and pins by query, so the same script
+follows the design as it changes.
+
+::
+
+    north: clk, hclk, resets, AHB, irq, scan
+    +---------------------------------------------------------------------------+
+    | registers  normalizer   sequencer                                          |
+    W chain_in -> in_q   snapshot register   covariance port   out_q -> chain_out E
+    | [SNAP0]   [COV0]  ch  [COV1]   [COV2]  ch  [COV3]              [EIG]       |
+    | [SNAP1]                                                  wout  [WGT]       |
+    +---------------------------------------------------------------------------+
+    south: wt_* in front of the weight output
+
+The four covariance banks stand on the south edge in two pairs, each pair's pins facing a 25 um
+channel that holds its read registers and part of the lanes. The snapshot buffers stand on the west
+edge, where ingest writes them, and the eigenvector and weight memories on the east edge, beside the
+weight output. Every SRAM is placed R0 or MY, because its pins are on M4 along one side, and keeps a
+halo of 1.5 um. The chain pins share one band between 95 and 125 um on both edges, at identical
+offsets and on the same layer, so that copies side by side line up across a narrow channel.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um, and M8 straps at
+10.8 um that are the block's supply pins. Dense M5 straps over each SRAM reach its M4 supply pins.
+M9 is left to the level above, which joins the M8 pins by M8-M9 vias. The V6 cuts get a wider pitch
+than pdngen's default, which breaks the cut spacing rule.
+
+Clock tree
+----------
+
+``clk`` enters in the middle of the north edge. The tree is built for the registers and clock gates
+only; the SRAM clock pins are disconnected before the tree and hung on the nearest leaf of the
+register tree afterwards, so the SRAMs are clocked with the registers that they talk to. Clock wires
+are estimated on M5. The targets at SS are an insertion delay of at most 350 ps, a skew of at most
+80 ps, and the registers on port paths within 30 ps of the mean arrival. ``hclk`` has its own small
+tree in the north band.
+
+Scan
+----
+
+Every flip-flop is replaced by its scan twin after the floorplan, and nine chains are stitched by
+location after global placement: chains 0 to 7 on ``clk``, each of about 970 flip-flops, and chain 8
+on ``hclk``. Since the kit's scan flip-flop has only an inverted output, every stage inverts the
+shifted data. No chain crosses a clock domain. The first stage of a synchronizer stands right ahead
+of its second stage and never ends a chain. The clock gates take ``test_mode`` on their test enable,
+so all of them are open in ``shift``.
+
+Main sizes and margins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - core area
+     - (9,663 um2 of cells + 7,725 um2 of SRAMs) / 0.52
+     - 33,440 um2, 216.0 x 155.0 um
+   * - chain port, inside the block
+     - 941 ps - 612 ps outside - 28 ps uncertainty
+     - 301 ps from pin to ``in_q`` and from ``out_q`` to pin
+   * - weight port, inside the block
+     - 941 ps - 425 ps - 28 ps
+     - 488 ps
+   * - AHB port, inside the block
+     - 2,500 ps - 1,250 ps - 75 ps
+     - 1,175 ps
+   * - static IR drop
+     - 3% per rail, shared between the levels because their drops add
+     - 1% in ``bfw`` fed over its M8 pins, 2% in the level above fed at bumps 50 um apart
+   * - SRAM power
+     - 4 x 6 mW + 2 x 3.5 mW + 2 x 2 mW
+     - 35 mW
+   * - full job
+     - the sequencer's cycle table
+     - 18,867 cycles against 20,000
+
+The areas are those of the synthesized netlist of run r03; placement and repair brought the cells to
+9,709 um2 and 52.1% (run r04).
