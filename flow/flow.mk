@@ -104,7 +104,7 @@ check-floorplan: place
 # CI places without timing or routability drive: the checks need a legal floorplan and placement, not
 # closure, and the two cut global placement from ten minutes to two on 75,000 cells.
 flow-ci:
-	$(FLOW_SELF) place check-floorplan signoff-early GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+	$(FLOW_SELF) place check-floorplan check-floorplan-misses signoff-early GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 # The floorplan check must fail on a moved pin, a signal layer above M7 and a missing database
 FLOW_MISSES = $(BFW_BUILD)/misses
