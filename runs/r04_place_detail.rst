@@ -36,5 +36,28 @@ has half the period as its input budget). Functional paths meet 941 ps at SS.
 
 .. image:: img/r04_place.png
 
-Placed cells are 75,107, about 50% above the requirements' 50,000. The clock tree, scan-chain
+Size by ``LANES``
+-----------------
+
+One lane of this RTL, synthesized alone with the flow's settings (Booth rows, ABC's area script,
+LVT and SLVT), has 8,986 cells, 644 of them flip-flops, so the four lanes are about 48% of the
+75,612 cells of r03. The estimates below add or take away one lane's share and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells after synthesis
+     - Placed cells
+   * - 3
+     - about 66,600 (estimate)
+     - about 66,100 (estimate); misses 20,000 cycles
+   * - 4
+     - 75,612 (r03)
+     - 75,107 (this run)
+   * - 5
+     - about 84,600 (estimate)
+     - about 84,100 (estimate); no bank map
+
+Placed cells are 75,107, about 25,100 (50%) above the requirements' 50,000. The clock tree, scan-chain
 ordering after the tree, routing and every sign-off check are still to come.
