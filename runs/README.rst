@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run of the flow, newest last. WNS and TNS are setup at SS (slow corner, 5% derates,
-uncertainties, ideal clocks before the tree, placement parasitics); hold is the worst hold slack at
+uncertainties, ideal clocks before the tree and propagated after it, placement parasitics); hold is the worst hold slack at
 FF with ideal clocks, which means little before the tree. Cells and area are from synthesis
 (standard cells and macros, before scan and repair buffers). Every figure rests on the typical-only
 SRAM views with their 10% derate, so timing through the SRAMs is an estimate.
@@ -60,3 +60,13 @@ SRAM views with their 10% derate, so timing through the SRAMs is an estimate.
      - not routed
      - 75,107 placed
      - 17,434
+   * - `r05 <r05_cts.rst>`_
+     - d08fea8
+     - clock tree, repaired
+     - -30.0 (functional), -65.6 (scan enable)
+     - -9.9 (all paths)
+     - 19.7
+     - not routed
+     - not routed
+     - 85,256 placed
+     - 18,362
