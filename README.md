@@ -14,8 +14,9 @@ snapshot register cyan; sequencer blue; normalizer purple; SRAMs dark grey.*
 
 ## Targets and results
 
-Figures come from commit STATUS_COMMIT and the runs named; `runs/README.rst` has the table of all
-runs. The block is not signed off: it has been taken through placement only.
+Figures come from the RTL of commit d08fea8 with the flow of commit ab7c873, and the runs named; `runs/README.rst` has the table of all
+runs. The block is not signed off: it has been taken through the clock tree only, and no
+`signoff` run beyond the function checks and `--early` has been made.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -26,7 +27,9 @@ runs. The block is not signed off: it has been taken through placement only.
 | Setup at SS after placement, ideal clocks | within 5% of 941 ps (-47 ps) | -31.3 ps at global placement, -0.8 ps after repair | r03, r04 |
 | Placed cells | about 50,000 | 75,107 (75,612 after synthesis) | r04 |
 | Utilization, aspect ratio | 52%, 1.2 to 1.6 | 52.1%, 1.39 (core 216.0 x 155.0 um) | r04 |
-| Clock insertion and skew, routing, IR drop, DRC, LVS, Liberty views | see the requirements | not run yet | |
+| Clock insertion delay at SS | 350 ps | 350.7 ps (placement parasitics) | r05 |
+| SLVT share | 35% at most | 11% after synthesis | flow run of the RTL of d08fea8 |
+| Skew, routing, IR drop, DRC, LVS, Liberty views, `bfw_pair` | see the requirements | not run yet | |
 
 ## Layout of the repository
 
@@ -59,5 +62,6 @@ of `bfw` through global placement with `signoff run --early` on the placed datab
 
 ## Open items
 
-- Clock tree, routing, GDS, the hand-off views and `bfw_pair` are not built yet.
+- Routing, GDS, the hand-off views, every `signoff` check after placement, and `bfw_pair` are not
+  built yet. Hold repair after the tree added 8,421 buffers, mostly on scan inputs (run r05).
 - Placed cells are far above the 50,000 that the requirements expect (see run r01).
