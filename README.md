@@ -28,7 +28,7 @@ runs. The block is not signed off: it has been taken through the clock tree only
 | Placed cells | about 50,000 | 75,107 (75,612 after synthesis) | r04 |
 | Utilization, aspect ratio | 52%, 1.2 to 1.6 | 52.1%, 1.39 (core 216.0 x 155.0 um) | r04 |
 | Clock insertion delay at SS | 350 ps | 350.7 ps (placement parasitics) | r05 |
-| SLVT share | 35% at most | 11% after synthesis | flow run of the RTL of d08fea8 |
+| SLVT share | 35% at most | 11.9% placed, 11.0% after the tree | r04, r05 |
 | Skew, routing, IR drop, DRC, LVS, Liberty views, `bfw_pair` | see the requirements | not run yet | |
 
 ## Layout of the repository
