@@ -30,6 +30,9 @@ coverage:
 # Physical flow of bfw (synth, floorplan, place, cts, ...)
 include flow/flow.mk
 
+# Own checks next to signoff, outside CI
+include scripts/checks.mk
+
 # What CI runs on every landing: the function checks and the flow through placement, side by side
 ci-function:
 	$(MAKE) check-model

@@ -41,9 +41,18 @@ The second is ``rst_n`` into the slave's synchronizer, whose bound is the flow's
    * - utilization
      - 52.1%
      - 54.9%
-   * - latest ``clk`` register clock pin (ps)
+   * - latest ``clk`` register clock pin (ps, ``make check-clock``)
      - ideal
-     - 350.7
+     - 378.3
+   * - skew over ``clk`` registers (ps)
+     - ideal
+     - 60.6
+   * - SRAM clock pins (ps)
+     - ideal
+     - 341.7 to 368.3
+   * - port registers, worst distance from the mean arrival (ps)
+     - ideal
+     - 2.4 chain in, 5.4 chain out, 23.9 weight port, 1.4 AHB
    * - hold buffers
      - 40
      - 8,421
@@ -53,9 +62,10 @@ Findings for the next runs:
 - Hold repair added 8,421 buffers, most of them on scan inputs (``SI``) between flip-flops that the
   chains join by location across different leaves of the tree. Stitching the chains after the tree,
   by leaf, should remove most of them.
-- The latest register clock pin is 0.7 ps over the 350 ps insertion limit.
-- ``report_clock_skew`` gives 215 ps for ``clk``, but it measures from a register (351 ps) to a clock
-  gate's clock pin (164 ps), which is no register. Skew over the registers alone needs the project's
-  own check.
+- The project's own check (``scripts/check_clock.tcl``, no derates, placement parasitics) reads an
+  insertion of 378.3 ps at ``gen_lane[2].u_lane.acc_im_q[35]``, over the limit of 350 ps; skew over
+  the registers (60.6 ps) and the port registers' distance from the mean (at most 23.9 ps) meet
+  their limits. ``report_clock_skew`` gives 215 ps, but it measures from a register to a clock
+  gate's clock pin, which is no register.
 
 .. image:: img/r05_cts.png

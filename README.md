@@ -27,9 +27,9 @@ runs. The block is not signed off: it has been taken through the clock tree only
 | Setup at SS after placement, ideal clocks | within 5% of 941 ps (-47 ps) | -31.3 ps at global placement, -0.8 ps after repair | r03, r04 |
 | Placed cells | about 50,000 | 75,107 (75,612 after synthesis) | r04 |
 | Utilization, aspect ratio | 52%, 1.2 to 1.6 | 52.1%, 1.39 (core 216.0 x 155.0 um) | r04 |
-| Clock insertion delay at SS | 350 ps | 350.7 ps (placement parasitics) | r05 |
+| Clock insertion delay, skew at SS | 350 ps, 80 ps | 378.3 ps (miss), 60.6 ps, placement parasitics | r05, `make check-clock` |
 | SLVT share | 35% at most | 11.9% placed, 11.0% after the tree | r04, r05 |
-| Skew, routing, IR drop, DRC, LVS, Liberty views, `bfw_pair` | see the requirements | not run yet | |
+| Routing, IR drop, DRC, LVS, Liberty views, `bfw_pair` | see the requirements | not run yet | |
 
 ## Layout of the repository
 
