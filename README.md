@@ -23,7 +23,7 @@ runs. The block is not signed off: it has been taken through the clock tree only
 | Full job (U 4, L 2, K 8, I 4) | 20,000 cycles | 18,868 cycles | bench `+test=workload` |
 | Bit-exact weights against the model | every beat | 12 of 12 bench runs pass | `make bench` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `make mutants` |
-| Line and branch coverage | 90% | 99.6% lines, 98.6% branches | `make coverage` |
+| Line and branch coverage | 90% | 99.6% lines, 98.6% branches (not yet in CI) | `make coverage` |
 | Setup at SS after placement, ideal clocks | within 5% of 941 ps (-47 ps) | -31.3 ps at global placement, -0.8 ps after repair | r03, r04 |
 | Placed cells | about 50,000 | 75,107 (75,612 after synthesis) | r04 |
 | Utilization, aspect ratio | 52%, 1.2 to 1.6 | 52.1%, 1.39 (core 216.0 x 155.0 um) | r04 |
@@ -35,13 +35,13 @@ runs. The block is not signed off: it has been taken through the clock tree only
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), ports and registers (`interface.rst`), design review (`design_review.rst`) |
+| `doc/` | specification (`spec.rst`), ports and registers (`interface.rst`), design review (`design_review.rst`), verification (`verification.rst`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact Python reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbench (`bfw_tb.sv`) and the SRAM macro models |
 | `constraints/` | SDC by mode: `bfw_func.sdc`, `bfw_shift.sdc`, and the flow's `bfw.sdc` |
 | `flow/` | ORFS configuration, floorplan generator, Tcl hooks by stage, scan insertion |
-| `scripts/` | own checks (floorplan and scan targets) and the layout picture |
+| `scripts/` | own checks (floorplan and scan targets, reset X, scan shift, SLVT share, clock tree) and the layout pictures |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and records |
 
@@ -58,7 +58,9 @@ The test command, which CI runs from `.ci/run`:
 It runs the model's self-test and the case check, the bench, mutants through `signoff`, and the flow
 of `bfw` through global placement with `signoff run --early` on the placed database and
 `scripts/check_floorplan.py`. Other targets: `make bench`, `make mutants`, `make coverage`,
-`make synth`, `make floorplan`, `make place`, `make place-detail`, `make cts`.
+`make synth`, `make floorplan`, `make place`, `make place-detail`, `make cts`, and the own checks
+`make checks` (each with a `-misses` target that must fail on a bad input). Open misses stand in
+`signoff/pending`.
 
 ## Open items
 
