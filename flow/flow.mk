@@ -41,7 +41,7 @@ FLOORPLAN_SETUP_MARGIN ?= -2000
 
 FLOW_SELF = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: synth floorplan place place-detail cts route final signoff-early check-floorplan check-floorplan-misses flow-ci \
+.PHONY: synth floorplan place place-detail cts route eco final flow-final-steps signoff-early check-floorplan check-floorplan-misses flow-ci \
         flow-synth-steps flow-floorplan-steps flow-place-steps
 
 # Synthesis. Yosys sees only the clock periods of the SDC, so an edit elsewhere in it redoes the last step alone.
@@ -97,9 +97,22 @@ route: cts
 	$(STAMP) $(FLOW_STAMPS)/route --inputs $(FLOW_STAMPS)/cts $(FLOW_ROOT)/flow/route.mk \
 	  --outputs $(FLOW_RESULTS)/5_route.odb -- $(ORFS) do-route
 
-final: route
-	$(STAMP) $(FLOW_STAMPS)/final --inputs $(FLOW_STAMPS)/route \
-	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds -- $(ORFS) do-finish do-gds
+# Timing ECO on the routed block (flow/eco.tcl): extracted parasitics, repair, incremental routing
+eco: route
+	$(STAMP) $(FLOW_STAMPS)/eco --inputs $(FLOW_STAMPS)/route $(FLOW_ROOT)/flow/eco.tcl \
+	  --outputs $(FLOW_RESULTS)/5_4_eco.odb -- \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# Finishing starts from the ECO's database. Without density fill the flow's 6_1_fill step is a copy of
+# its input, so the copy is made here from 5_4_eco.odb.
+final: eco
+	$(STAMP) $(FLOW_STAMPS)/final --inputs $(FLOW_STAMPS)/eco \
+	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds -- $(FLOW_SELF) flow-final-steps
+
+flow-final-steps:
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report do-gds elapsed
 
 # Constraints and taps of the placed database against the sign-off limits
 signoff-early: place
