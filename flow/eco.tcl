@@ -1,6 +1,7 @@
-# Timing ECO on the routed block: extract, repair setup and hold with the extracted parasitics, then
-# reroute only the nets that changed. Reads 5_route.odb and writes 5_4_eco.odb; 5_route.odb is left as
-# detailed routing wrote it, so the stage can be redone from it.
+# Timing ECO on the routed block: repair setup and hold with the extracted parasitics of
+# flow/eco_extract.tcl, then reroute only the nets that changed. Reads 5_route.odb and writes
+# 5_4_eco.odb; 5_route.odb is left as detailed routing wrote it, so the stage can be redone from it.
+# Timing after the ECO is read in the final report, which extracts the new wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -9,16 +10,12 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires, read for each corner (one read_spef serves only the first corner).
-# The placement estimate goes first: the repairs use it for the nets they change.
-define_process_corner -ext_model_index 0 X
-proc eco_extract {spef} {
-  estimate_parasitics -placement
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach scene [sta::scenes] {
-    read_spef -corner $scene $spef
-  }
+# Parasitics of the routed wires from flow/eco_extract.tcl, read for each corner (one read_spef serves
+# only the first corner). The placement estimate goes first, so that the SPEF replaces it on every net
+# it names; nets that the repairs change are estimated from placement.
+estimate_parasitics -placement
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $results/5_4_eco_before.spef
 }
 
 proc eco_report {label file} {
@@ -29,7 +26,6 @@ proc eco_report {label file} {
   report_check_types -max_slew -max_capacitance -violators > $file
 }
 
-eco_extract $results/5_4_eco_before.spef
 eco_report "before, extracted" $reports/5_4_eco_before_electrical.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} \
   -digits 1 > $reports/5_4_eco_before_setup.rpt
@@ -50,44 +46,64 @@ foreach net [$block getNets] {
 }
 
 # Only new and resized cells may move in legalisation.
-set placed {}
+# (by name: a removed cell's handle can come back as a new cell)
+set placed [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
+    dict set placed [$inst getName] [[$inst getMaster] getName]
   }
 }
 
+# On a routed database repair_timing estimates every net it changes from incremental global routes
+# ('detailed_routing' source), and a database loaded after detailed routing lacks them where a pin has
+# moved (RSZ-0074, then a crash in GlobalRouter::getPinGridPositions on a test block). Here the
+# repairs run with the placement estimate for changed nets; the others keep their extracted
+# parasitics, and every changed net is routed again below.
 remove_fillers
-global_route -start_incremental
+rename design_is_routed eco_design_is_routed
+proc design_is_routed {args} {
+  return 0
+}
+est::set_parasitics_src placement
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 5 -verbose
-foreach inst $placed {
-  if {![catch {$inst getName}]} {
+rename design_is_routed {}
+rename eco_design_is_routed design_is_routed
+set locked {}
+dict for {name master} $placed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst $placed {
-  if {![catch {$inst getName}] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Nets whose cells moved, changed or were added lose their wires, so the router takes them afresh.
-set touched 0
+# Nets whose cells moved, changed or were added lose their wires. Incremental global routing takes
+# only the nets that change while it is open, so each such net is disconnected from one of its pins
+# and connected again inside it; the router then gives them new guides.
+set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
+  lappend touched $net
+}
+set names {}
+foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr touched
+  lappend names [$net getName]
 }
-puts "eco: $touched nets to reroute"
-global_route -end_incremental
+puts "eco: [llength $touched] nets to reroute"
+set_nets_to_route $names
+global_route
 
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
@@ -102,13 +118,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-eco_extract $results/5_4_eco.spef
-eco_report "after, extracted" $reports/5_4_eco_after_electrical.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} \
-  -digits 1 > $reports/5_4_eco_after_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
-  > $reports/5_4_eco_after_hold.rpt
-
 orfs_write_db $results/5_4_eco.odb
 file copy -force $results/5_route.sdc $results/5_4_eco.sdc
-puts "eco: written $results/5_4_eco.odb ($touched nets rerouted)"
+puts "eco: written $results/5_4_eco.odb ([llength $touched] nets rerouted)"

@@ -41,7 +41,7 @@ FLOORPLAN_SETUP_MARGIN ?= -2000
 
 FLOW_SELF = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: synth floorplan place place-detail cts route eco final flow-final-steps signoff-early check-floorplan check-floorplan-misses flow-ci \
+.PHONY: synth floorplan place place-detail cts route eco final flow-eco-steps flow-final-steps signoff-early check-floorplan check-floorplan-misses flow-ci \
         flow-synth-steps flow-floorplan-steps flow-place-steps
 
 # Synthesis. Yosys sees only the clock periods of the SDC, so an edit elsewhere in it redoes the last step alone.
@@ -97,11 +97,15 @@ route: cts
 	$(STAMP) $(FLOW_STAMPS)/route --inputs $(FLOW_STAMPS)/cts $(FLOW_ROOT)/flow/route.mk \
 	  --outputs $(FLOW_RESULTS)/5_route.odb -- $(ORFS) do-route
 
-# Timing ECO on the routed block (flow/eco.tcl): extracted parasitics, repair, incremental routing
+# Timing ECO on the routed block: extraction in a session of its own (flow/eco_extract.tcl), then repair
+# and rerouting of the changed nets (flow/eco.tcl)
 eco: route
-	$(STAMP) $(FLOW_STAMPS)/eco --inputs $(FLOW_STAMPS)/route $(FLOW_ROOT)/flow/eco.tcl \
-	  --outputs $(FLOW_RESULTS)/5_4_eco.odb -- \
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(STAMP) $(FLOW_STAMPS)/eco --inputs $(FLOW_STAMPS)/route $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco.tcl \
+	  --outputs $(FLOW_RESULTS)/5_4_eco.odb -- $(FLOW_SELF) flow-eco-steps
+
+flow-eco-steps:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Finishing starts from the ECO's database. Without density fill the flow's 6_1_fill step is a copy of
 # its input, so the copy is made here from 5_4_eco.odb.

@@ -1,0 +1,8 @@
+# Parasitics of the routed block for the timing ECO (flow/eco.tcl). Extraction runs in a session of its
+# own: after extract_parasitics the database's wires no longer pass detailed routing's connectivity
+# check ('pin not visited' on untouched nets, seen on a test block), so the ECO must not route after it.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
