@@ -1,4 +1,4 @@
-# Timing ECO on the routed block: repair setup and hold with the extracted parasitics of
+# Timing ECO on the routed block: repair slew and capacitance, then setup and hold, with the extracted parasitics of
 # flow/eco_extract.tcl, then reroute only the nets that changed. Reads 5_route.odb and writes
 # 5_4_eco.odb; 5_route.odb is left as detailed routing wrote it, so the stage can be redone from it.
 # Timing after the ECO is read in the final report, which extracts the new wires.
@@ -65,6 +65,7 @@ proc design_is_routed {args} {
   return 0
 }
 est::set_parasitics_src placement
+repair_design -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 5 -verbose
 rename design_is_routed {}

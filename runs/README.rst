@@ -100,3 +100,24 @@ SRAM views with their 10% derate, so timing through the SRAMs is an estimate.
      - not routed
      - not read
      - not read
+   * - r09
+     - d08fea8
+     - detailed routing of r07's global route with the two stacked SRAMs moved onto the M4 tracks by hand
+       (not reproducible from a commit); stopped when the machine was replaced, no results kept
+     - not read
+     - not read
+     - not read
+     - 0
+     - 27,954 after iteration 0
+     - not read
+     - not read
+   * - `r10 <r10_corrected_floorplan.rst>`_
+     - 1cac39b
+     - global routing and repair; detailed routing stopped for memory
+     - -0.5 after the tree, -34.4 at global routing
+     - -0.5 ns after the tree, -1.8 ns at global routing
+     - 18.8 after the tree, -10.2 at global routing
+     - 0
+     - stopped in iteration 0
+     - 75,612
+     - 16,658
