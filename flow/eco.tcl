@@ -1,7 +1,7 @@
-# Timing ECO on the routed block: repair slew and capacitance, then setup and hold, with the extracted parasitics of
-# flow/eco_extract.tcl, then reroute only the nets that changed. Reads 5_route.odb and writes
-# 5_4_eco.odb; 5_route.odb is left as detailed routing wrote it, so the stage can be redone from it.
-# Timing after the ECO is read in the final report, which extracts the new wires.
+# Timing ECO on the routed block: repair slew and capacitance, then setup and hold, with the extracted
+# parasitics of flow/eco_extract.tcl, then reroute only the nets that changed. Reads 5_route.odb and
+# writes 5_4_eco.odb; 5_route.odb is left as detailed routing wrote it, so the stage can be redone from
+# it. Timing after the ECO is read in the final report, which extracts the new wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
