@@ -41,7 +41,8 @@ FLOORPLAN_SETUP_MARGIN ?= -2000
 
 FLOW_SELF = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: synth floorplan place place-detail cts route eco final flow-eco-steps flow-final-steps signoff-early check-floorplan check-floorplan-misses flow-ci \
+.PHONY: synth floorplan place place-detail cts route eco final flow-eco-steps flow-final-steps signoff-early \
+        check-floorplan check-floorplan-misses flow-ci \
         flow-synth-steps flow-floorplan-steps flow-place-steps
 
 # Synthesis. Yosys sees only the clock periods of the SDC, so an edit elsewhere in it redoes the last step alone.
