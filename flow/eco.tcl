@@ -94,6 +94,44 @@ foreach net [$block getNets] {
   if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
   lappend touched $net
 }
+# Detailed routing stopped on a pin of an untouched net beside a moved cell (net15989, a scan enable
+# branch, DRT-1231, run r11): the new neighbours had taken the pin's access point. The signal nets of
+# every cell in the same row within 0.5 um of a new, resized or moved cell are routed again too.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {int(0.5 * $dbu)}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set is_locked [dict create]
+foreach inst $locked {
+  dict set is_locked [$inst getName] 1
+}
+set in_touched [dict create]
+foreach net $touched {
+  dict set in_touched [$net getName] 1
+}
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  if {[dict exists $is_locked [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry nx0 nx1 neighbour
+    if {$nx1 < $x0 || $nx0 > $x1} continue
+    foreach iterm [$neighbour getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[dict exists $in_touched [$net getName]]} continue
+      dict set in_touched [$net getName] 1
+      lappend touched $net
+      incr neighbour_nets
+    }
+  }
+}
+puts "eco: $neighbour_nets nets of neighbouring cells added"
 set names {}
 foreach net $touched {
   set wire [$net getWire]

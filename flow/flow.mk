@@ -108,15 +108,24 @@ flow-eco-steps:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-# Finishing starts from the ECO's database. Without density fill the flow's 6_1_fill step is a copy of
-# its input, so the copy is made here from 5_4_eco.odb.
-final: eco
-	$(STAMP) $(FLOW_STAMPS)/final --inputs $(FLOW_STAMPS)/eco \
+# Finishing starts from the ECO's database, or with FLOW_ECO=0 from detailed routing's. Without density
+# fill the flow's 6_1_fill step is a copy of its input, so the copy is made here.
+FLOW_ECO ?= 1
+ifeq ($(FLOW_ECO),0)
+FINAL_FROM = route
+FINAL_STEM = 5_route
+else
+FINAL_FROM = eco
+FINAL_STEM = 5_4_eco
+endif
+
+final: $(FINAL_FROM)
+	$(STAMP) $(FLOW_STAMPS)/final --inputs $(FLOW_STAMPS)/$(FINAL_FROM) --text 'FLOW_ECO=$(FLOW_ECO)' \
 	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds -- $(FLOW_SELF) flow-final-steps
 
 flow-final-steps:
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
-	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/$(FINAL_STEM).odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/$(FINAL_STEM).sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_final.sdc do-6_report do-gds elapsed
 
 # Constraints and taps of the placed database against the sign-off limits
