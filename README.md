@@ -7,37 +7,39 @@ subspace iteration, and computes regularized zero-forcing weights for up to four
 on its south port. It runs at 1.0625 GHz (941 ps) with eight SRAMs, and an AHB-Lite slave on a
 400 MHz fabric clock sets it up.
 
-![bfw after detailed placement (run r04)](runs/img/r04_place.png)
+![bfw routed (run r11)](runs/img/r11_bfw.png)
 
-*bfw after detailed placement, run r04: lanes red, orange, yellow and lime; covariance port green;
-snapshot register cyan; sequencer blue; normalizer purple; SRAMs dark grey.*
+*bfw routed, run r11 (GDS, finished without the ECO): M2 blue, M3 red, M4 green, M5 orange, M6
+purple, M7 cyan; the M8 supply straps in outline. The eight SRAMs are empty cells in the GDS.*
 
 ## Targets and results
 
-Figures come from the RTL of commit d08fea8 and the runs named; `runs/README.rst` has the table of all
-runs. The block is not signed off. It has been taken through the clock tree and global routing, but
-detailed routing of the last full run (r07) stopped on SRAM pins that lay between the M4 tracks, so
-there is no routed `bfw`, no GDS and no `signoff` run of the layout yet. `bfw_pair` has been built to
-GDS around interim views of the block (its database after the tree, run r05), with the block left as
-an empty cell in its GDS.
+Figures come from the RTL of commit 8e6948b and the runs named; `runs/README.rst` has the table of all
+runs. `bfw` has been routed to GDS (run r11, die 220.32 x 159.3 um, 56.1% of the core taken by
+standard cells and SRAMs) and both levels have been through `signoff` in both modes at SS, TT and FF.
+Neither is signed off: the block misses setup, hold, slew, IR drop and clock slew at TT, each listed
+in `signoff/pending` with its figure. The layout that went through `signoff` was finished without
+the timing ECO (`make final FLOW_ECO=0`); the ECO run on the same routing had not finished at this
+commit. `bfw_pair` was built on that block's views and GDS.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Full job (U 4, L 2, K 8, I 4) | 20,000 cycles | 18,868 cycles | bench `+test=workload` |
-| Bit-exact weights against the model | every beat | 12 of 12 block runs, 4 of 4 pair runs pass | `make bench`, `signoff` bench of `bfw_pair` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `make mutants` |
-| Line and branch coverage | 90% | 99.6% lines, 98.6% branches (in CI) | `make coverage` |
-| Setup at SS after the tree, placement parasitics | 0 | -0.3 ps | r07 |
-| Setup at SS at global routing, after repair | 0 | -88.5 ps, 900 endpoints (bank read data into the lanes) | r07 |
-| Placed cells | about 50,000 | 75,107 after placement, 84,930 after the tree and hold repair | r04, r07 |
-| Utilization, aspect ratio | 52%, 1.2 to 1.6 | 52.1%, 1.39 (core 216.0 x 155.0 um, die 220.3 x 159.3 um) at placement | r04 |
-| Clock insertion delay, skew at SS | 350 ps, 80 ps | 331.6 ps, 55.8 ps, placement parasitics | r07, `make check-clock` |
-| SLVT share | 35% at most | 11.9% placed, 11.0% after the tree | r04, r05 |
-| Global routing overflow | 0 | 0 with 0.15 on M5 to M7 (1 on M6 with 0.25) | r07 (r06) |
-| Detailed routing, DRC, LVS, IR drop, GDS of `bfw` | clean, 1% | not reached: DRT-0255 on the pins of `u_snap0` and `u_eig` | r07 |
-| Crossings | every crossing listed | 6 of 6 items pass on the netlist after the tree | `signoff --only crossings` |
-| Equivalence, gate simulation | pass | equiv and gatesim pass, `rtl` fails on 8 renamed descriptor bits | `signoff --only gatesim,equiv,rtl` on r05 |
-| `bfw_pair` on interim views | see the requirements | setup +24 ps, hold +26 ps, 0 routing violations; power, IR, DRC and LVS need the block's GDS | pair flow, `signoff` |
+| Bit-exact weights against the model | every beat | 16 of 16 bench items (block), 8 of 8 (pair) | `signoff` bench, r11 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass (2 of 2 items) | `make mutants` |
+| Line and branch coverage | 90% | pass (3 of 3 items, in CI) | `make coverage` |
+| Gate-level simulation, equivalence, RTL match | pass | gatesim 24/24, equiv 6/6, rtl pass on the routed netlist | r11 `signoff` |
+| Setup at SS, routed, extracted | 0 | -128.0 ps, 211 endpoints (covariance port to the lanes' operand registers) | r11 `signoff` |
+| Hold at FF, routed, extracted | 0 | -34.6 ps, 29 endpoints | r11 `signoff` |
+| Slew, capacitance | Liberty limits | 308 pins over 320 ps at SS (worst 509 ps), 2 pins over 23.04 fF | r11 `signoff` |
+| Placed cells | about 50,000 | 88,687 standard cells (5,713 of them hold buffers from the tree step), 4,717 taps and 8 SRAMs, routed | r11 |
+| Utilization, die | 52%, aspect 1.2 to 1.6 | 56.1% of the core routed (standard cells and SRAMs), die 220.32 x 159.3 um (aspect 1.38) | r11 |
+| Clock insertion, skew | 350 ps, 80 ps | `signoff` clocks passes at SS and FF; clock slew at TT 208 ps at 240 pins | r11 `signoff` |
+| SLVT share | 35% at most | 13.5% of cells | r11, `make check-vt` |
+| Global routing overflow, DRC | 0 | 0 overflow; 0 detailed-routing violations; `signoff` routing and lvs pass | r11 |
+| IR drop of `bfw` | 1% | VDD 1.06%, VSS 1.35% | r11 `signoff` |
+| `bfw_pair`: setup, hold, IR drop, grid | met, 2% | slack 24 of 24 items pass; grid 7/7; ir passes | r11 pair `signoff` |
+| Crossings | every crossing listed | pass on the routed netlist | r11 `signoff` |
 
 ## Layout of the repository
 
@@ -78,17 +80,21 @@ both and every own check; it takes hours and runs outside CI. Open misses stand 
 
 ## Open items
 
-- `bfw` has no routed layout. r07 stopped in detailed routing because two stacked SRAMs sat half an
-  M4 pitch off the tracks; the floorplan is corrected (commit c03456f) and a full run on it has not
-  finished yet. Every `signoff` check after placement, the views from a routed block, and the pair's
-  power, IR drop, DRC and LVS wait for it.
-- Setup at global routing misses by 88.5 ps on the bank read data that crosses from the covariance
-  channel to the lanes in one cycle with the bank mux and scaling (runs r07, r08). A register stage
-  at the covariance port, or the lanes placed closer to it, would answer it in RTL or floorplan.
-- Hold repair after the tree adds about 8,000 buffers, mostly on scan inputs of neighbouring flops on
-  different leaves of the tree (runs r05, r07).
-- `signoff`'s `rtl` check fails on 8 bits of the ingest descriptor memory, which synthesis narrows
-  and renumbers; storing only the used fields would keep their names.
+- Setup misses by 128 ps at SS on the bank read data that crosses from the covariance port to the
+  lanes' operand registers in one cycle (x1 and x2 drivers on 24 to 37 fF wires, and the gated read
+  clock 60 ps late); hold misses by 34.6 ps at FF on 29 endpoints; 308 pins break the slew limit.
+  The timing ECO (`flow/eco.tcl`) repaired all of it on its own estimate in run r11, but its
+  detailed routing stopped once (DRT-1231) and the second attempt had not finished at this commit.
+  A register stage at the covariance port, or the lanes placed closer to it, would answer the setup
+  miss in RTL or floorplan.
+- IR drop of `bfw` is 1.06% (VDD) and 1.35% (VSS) against 1%: the M7 and M8 straps need a denser
+  pitch over the lanes.
+- Clock slew at TT is 208 ps at 240 clock pins in lane 2 while SS and FF pass; not yet read.
+- Hold repair after the tree adds about 5,700 buffers, mostly on scan inputs of neighbouring flops on
+  different leaves of the tree; restitching the chains by leaf after the tree would remove most.
+- `bfw_pair`: the scan and test inputs of the copies break their 60 ps input slew (94.5 ps at SS).
 - The views carry no on-chip variation and one clock-to-output delay per arc, so output hold is
-  optimistic in them (up to 110 ps on `wt_last`); `make check-views` fails on that (interim views).
+  optimistic in them. `make check-views` and `make check-flat` were not run on the routed block's
+  views in this commit.
+- `runs/signoff.csv` has not been written (no `signoff run --record` yet).
 - Placed cells are far above the 50,000 that the requirements expect (see run r01).
