@@ -108,9 +108,11 @@ flow-eco-steps:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-# Finishing starts from the ECO's database, or with FLOW_ECO=0 from detailed routing's. Without density
-# fill the flow's 6_1_fill step is a copy of its input, so the copy is made here.
-FLOW_ECO ?= 1
+# Finishing starts from detailed routing's database, or with FLOW_ECO=1 from the ECO's. The ECO is not
+# the default: its detailed routing stopped twice in run r11 on a pin without an access point
+# (DRT-1231). Without density fill the flow's 6_1_fill step is a copy of its input, so the copy is
+# made here.
+FLOW_ECO ?= 0
 ifeq ($(FLOW_ECO),0)
 FINAL_FROM = route
 FINAL_STEM = 5_route

@@ -123,8 +123,8 @@ SRAM views with their 10% derate, so timing through the SRAMs is an estimate.
      - 16,658
    * - `r11 <r11_routed.rst>`_
      - 8e6948b
-     - detailed routing (0 violations), GDS, `signoff` of both levels (finished without the ECO); ECO
-       stopped once in detailed routing (DRT-1231), second attempt not finished at the commit
+     - detailed routing (0 violations), GDS, `signoff` of both levels (finished without the ECO); the
+       ECO's detailed routing stopped twice (DRT-1231)
      - -0.1 after the tree, -48.6 at global routing, -128.0 routed (SS, extracted)
      - -0.2 ns after the tree, -6.9 ns routed (211 endpoints)
      - 19.8 after the tree, -34.6 routed (FF)

@@ -5,8 +5,8 @@ r11 ran ``make final FLOW_CORES=7 BFW_BUILD=...`` from an empty build folder on 
 ingest descriptor storing only the JOB_CFG fields), with the corrected floorplan of c03456f. It is the
 first run of ``bfw`` to pass detailed routing. The block was finished twice:
 
-- without the ECO (the database that detailed routing wrote, as ``make final FLOW_ECO=0`` does, run in
-  a copy of the build folder); this layout went through ``signoff`` and is the block inside
+- without the ECO (the database that detailed routing wrote, as ``make final`` now does by default,
+  run in a copy of the build folder); this layout went through ``signoff`` and is the block inside
   ``bfw_pair``;
 - with the timing ECO of ``flow/eco.tcl`` (see below).
 
@@ -78,4 +78,33 @@ buffers, 86 hold buffers and 395 resized cells; 489 cells were legalised.
   DRT-1231 on ``gen_lane[2].u_lane.old_multiply_q[6]/SE`` (net15989, a scan enable branch that the ECO
   had not touched), beside a moved cell.
 - Second attempt (commit 655739b): the nets of every cell within 0.5 um in the same row as a moved,
-  new or resized cell are routed again too (2,239 more, 3,351 in all).
+  new or resized cell are routed again too (2,239 more, 3,351 in all). Detailed routing went from
+  15,950 violations after iteration 0 to 1,294 after iteration 1, then stopped in iteration 2 with
+  DRT-1231 on ``u_norm.valid[6]/D``, another pin that the ECO had not touched. Rerouting the
+  neighbours' nets does not cure it; why these pins lose every access point has not been read.
+
+The ECO therefore produced no routed database in r11, and the sign-off figures above are the layout's
+without it.
+
+Own checks on the routed block without the ECO
+----------------------------------------------
+
+``make check-model check-reset-x check-vt check-scan check-clock`` with the final database and its
+SPEF, each with its ``-misses`` target:
+
+::
+
+    reset-x: PASS: control outputs known on 466 clk cycles after release
+    check-vt: PASS: SLVT on 13.5% of cells, limit 35%
+    check-scan: PASS: 9 chains, 7852 flops, 11 loads each
+    check-clock: 7743 clk registers, earliest 251.1 ps, latest 397.5 ps (u_covport.hold_q[143]), mean 291.4 ps
+    check-clock: MISS insertion 397.5 ps at u_covport.hold_q[143]$_DFF_P_/CLK, limit 350
+    check-clock: MISS skew 146.4 ps, limit 80
+    check-clock: chain_in ports, 72 registers on clk, worst 25.8 ps from the mean 291.4, limit 30
+    check-clock: chain_out ports, 72 registers on clk, worst 29.0 ps from the mean 291.4, limit 30
+    check-clock: weight ports, 223 registers on clk, worst 27.6 ps from the mean 291.4, limit 30
+    check-clock: FAIL: 2 of 5 limits missed
+
+Each ``-misses`` target failed its bad inputs as it must. The tree's figures after the tree step, on
+placement parasitics, had met both limits in r07 (331.6 ps, 55.8 ps); extracted, the covariance
+port's gated read clocks, behind the tree's delay buffers, arrive last.

@@ -17,10 +17,10 @@ purple, M7 cyan; the M8 supply straps in outline. The eight SRAMs are empty cell
 Figures come from the RTL of commit 8e6948b and the runs named; `runs/README.rst` has the table of all
 runs. `bfw` has been routed to GDS (run r11, die 220.32 x 159.3 um, 56.1% of the core taken by
 standard cells and SRAMs) and both levels have been through `signoff` in both modes at SS, TT and FF.
-Neither is signed off: the block misses setup, hold, slew, IR drop and clock slew at TT, each listed
-in `signoff/pending` with its figure. The layout that went through `signoff` was finished without
-the timing ECO (`make final FLOW_ECO=0`); the ECO run on the same routing had not finished at this
-commit. `bfw_pair` was built on that block's views and GDS.
+Neither is signed off: the block misses setup, hold, slew, IR drop, clock slew at TT and, in the own
+clock check, insertion delay and skew, each listed in `signoff/pending` with its figure. The layout that went through `signoff` was finished without
+the timing ECO (`make final`, whose default leaves the ECO out): the ECO's detailed routing stopped twice on a pin without
+an access point (DRT-1231). `bfw_pair` was built on that block's views and GDS.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -34,7 +34,7 @@ commit. `bfw_pair` was built on that block's views and GDS.
 | Slew, capacitance | Liberty limits | 308 pins over 320 ps at SS (worst 509 ps), 2 pins over 23.04 fF | r11 `signoff` |
 | Placed cells | about 50,000 | 88,687 standard cells (5,713 of them hold buffers from the tree step), 4,717 taps and 8 SRAMs, routed | r11 |
 | Utilization, die | 52%, aspect 1.2 to 1.6 | 56.1% of the core routed (standard cells and SRAMs), die 220.32 x 159.3 um (aspect 1.38) | r11 |
-| Clock insertion, skew | 350 ps, 80 ps | `signoff` clocks passes at SS and FF; clock slew at TT 208 ps at 240 pins | r11 `signoff` |
+| Clock insertion, skew at SS | 350 ps, 80 ps | 397.5 ps, 146.4 ps (extracted; the covariance port's gated read clocks arrive last); port registers within 29.0 ps of the mean; `signoff` clock slew at TT 208 ps at 240 pins | r11, `make check-clock`, `signoff` |
 | SLVT share | 35% at most | 13.5% of cells | r11, `make check-vt` |
 | Global routing overflow, DRC | 0 | 0 overflow; 0 detailed-routing violations; `signoff` routing and lvs pass | r11 |
 | IR drop of `bfw` | 1% | VDD 1.06%, VSS 1.35% | r11 `signoff` |
@@ -84,12 +84,16 @@ both and every own check; it takes hours and runs outside CI. Open misses stand 
   lanes' operand registers in one cycle (x1 and x2 drivers on 24 to 37 fF wires, and the gated read
   clock 60 ps late); hold misses by 34.6 ps at FF on 29 endpoints; 308 pins break the slew limit.
   The timing ECO (`flow/eco.tcl`) repaired all of it on its own estimate in run r11, but its
-  detailed routing stopped once (DRT-1231) and the second attempt had not finished at this commit.
+  detailed routing stopped both times on a pin that the ECO had not touched, which had no access
+  point (DRT-1231). `make final` therefore finishes from detailed routing (the layout that was
+  signed off), and `make final FLOW_ECO=1` runs the ECO.
   A register stage at the covariance port, or the lanes placed closer to it, would answer the setup
   miss in RTL or floorplan.
 - IR drop of `bfw` is 1.06% (VDD) and 1.35% (VSS) against 1%: the M7 and M8 straps need a denser
   pitch over the lanes.
-- Clock slew at TT is 208 ps at 240 clock pins in lane 2 while SS and FF pass; not yet read.
+- The clock tree misses both of its own limits once extracted: insertion 397.5 ps (350) and skew
+  146.4 ps (80), the covariance port's gated read clocks arriving last (`make check-clock`, r11).
+  Clock slew at TT is 208 ps at 240 clock pins in lane 2 while SS and FF pass; not yet read.
 - Hold repair after the tree adds about 5,700 buffers, mostly on scan inputs of neighbouring flops on
   different leaves of the tree; restitching the chains by leaf after the tree would remove most.
 - `bfw_pair`: the scan and test inputs of the copies break their 60 ps input slew (94.5 ps at SS).
