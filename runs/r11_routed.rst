@@ -44,9 +44,12 @@ Sign-off of the routed block without the ECO
 ---------------------------------------------
 
 ``signoff run signoff/bfw.toml -j 3 -D results=...`` on the finished layout (both modes, SS, TT and
-FF). Every check of logic, layout and decks passed: structure, equiv, rtl, gatesim, crossings,
-placement, macros, grid, routing, lvs (metal traced to the cells' pins; the kit has no LVS deck),
-parasitics, corners, constrained, exceptions and sdc; the items that failed are:
+FF), 57 minutes. Every check of function, logic, layout and decks passed: bench, coverage, mutants,
+goals, structure, equiv, rtl, gatesim, crossings, placement, macros, grid, routing, power, drc (on the
+74 of 368 windows that it draws), lvs (metal traced to the cells' pins; the kit has no LVS deck),
+parasitics, corners, constrained, exceptions and sdc. Its verdict was FAIL only because the pending
+rows written before the block was routed had nothing left under them (they are now removed); record is
+open (no --record run). The items that failed are:
 
 ::
 
@@ -108,3 +111,34 @@ SPEF, each with its ``-misses`` target:
 Each ``-misses`` target failed its bad inputs as it must. The tree's figures after the tree step, on
 placement parasitics, had met both limits in r07 (331.6 ps, 55.8 ps); extracted, the covariance
 port's gated read clocks, behind the tree's delay buffers, arrive last.
+
+bfw_pair on r11's block
+-----------------------
+
+Views written from the finished block (``make views``, one corner a session), then ``make pair-final``
+(about 10 minutes to GDS on four threads) and ``signoff run signoff/bfw_pair.toml`` with the views and
+block GDS of this run.
+
+.. image:: img/r11_pair.png
+   :width: 700
+
+*bfw_pair (GDS): u_west and u_east across the 10.368 um channel, the M9 grid in outline.*
+
+Every check of the pair that had finished at the commit passed (design, bench, coverage, mutants,
+gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, parasitics, slack 24 of
+24, clocks, constrained, exceptions, corners, sdc, power, ir, lvs), except electrical: 23 pins over
+their 60 ps slew at SS, worst u_east/test_mode at 94.5 ps.
+
+Own checks of the pair on this run:
+
+::
+
+    pin-match: PASS
+    compare-views: SS: 660 arcs, largest difference 112.6 ps, 387 beyond 10 ps
+    compare-views: TT: 660 arcs, largest difference 81.6 ps, 386 beyond 10 ps
+    compare-views: FF: 660 arcs, largest difference 63.7 ps, 314 beyond 10 ps
+    compare-views: FAIL: 1087 port arcs differ by more than 10 ps or are missing
+      corner check  flat worst  flat total  link flat  link views  views - flat
+      SS     setup      -128.0    -14980.6      574.0       582.1           8.1
+      FF     hold        -34.2      -904.1       65.8        86.1          20.3
+    flat-timing: FAIL: flat timing misses setup at SS, worst -128.0 ps; hold at FF, worst -34.2 ps

@@ -26,8 +26,8 @@ an access point (DRT-1231). `bfw_pair` was built on that block's views and GDS.
 |---|---|---|---|
 | Full job (U 4, L 2, K 8, I 4) | 20,000 cycles | 18,868 cycles | bench `+test=workload` |
 | Bit-exact weights against the model | every beat | 16 of 16 bench items (block), 8 of 8 (pair) | `signoff` bench, r11 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass (2 of 2 items) | `make mutants` |
-| Line and branch coverage | 90% | pass (3 of 3 items, in CI) | `make coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 80.0% | r11 `signoff` |
+| Line and branch coverage | 90% | 99.6% lines, 98.6% branches (also in CI) | r11 `signoff` |
 | Gate-level simulation, equivalence, RTL match | pass | gatesim 24/24, equiv 6/6, rtl pass on the routed netlist | r11 `signoff` |
 | Setup at SS, routed, extracted | 0 | -128.0 ps, 211 endpoints (covariance port to the lanes' operand registers) | r11 `signoff` |
 | Hold at FF, routed, extracted | 0 | -34.6 ps, 29 endpoints | r11 `signoff` |
@@ -36,8 +36,8 @@ an access point (DRT-1231). `bfw_pair` was built on that block's views and GDS.
 | Utilization, die | 52%, aspect 1.2 to 1.6 | 56.1% of the core routed (standard cells and SRAMs), die 220.32 x 159.3 um (aspect 1.38) | r11 |
 | Clock insertion, skew at SS | 350 ps, 80 ps | 397.5 ps, 146.4 ps (extracted; the covariance port's gated read clocks arrive last); port registers within 29.0 ps of the mean; `signoff` clock slew at TT 208 ps at 240 pins | r11, `make check-clock`, `signoff` |
 | SLVT share | 35% at most | 13.5% of cells | r11, `make check-vt` |
-| Global routing overflow, DRC | 0 | 0 overflow; 0 detailed-routing violations; `signoff` routing and lvs pass | r11 |
-| IR drop of `bfw` | 1% | VDD 1.06%, VSS 1.35% | r11 `signoff` |
+| Global routing overflow, DRC, LVS | 0 | 0 overflow; 0 detailed-routing violations; `signoff` routing passes, drc passes on the 74 of 368 windows it draws, lvs passes (metal traced to the pins; the kit has no LVS deck) | r11 |
+| Power, IR drop of `bfw` | drop 1% | 104.4 mW on the bench workload (59.2 mW of it the SRAMs' stated figures); drop VDD 1.06%, VSS 1.35% | r11 `signoff` |
 | `bfw_pair`: setup, hold, IR drop, grid | met, 2% | slack 24 of 24 items pass; grid 7/7; ir passes | r11 pair `signoff` |
 | Crossings | every crossing listed | pass on the routed netlist | r11 `signoff` |
 
@@ -97,8 +97,10 @@ both and every own check; it takes hours and runs outside CI. Open misses stand 
 - Hold repair after the tree adds about 5,700 buffers, mostly on scan inputs of neighbouring flops on
   different leaves of the tree; restitching the chains by leaf after the tree would remove most.
 - `bfw_pair`: the scan and test inputs of the copies break their 60 ps input slew (94.5 ps at SS).
-- The views carry no on-chip variation and one clock-to-output delay per arc, so output hold is
-  optimistic in them. `make check-views` and `make check-flat` were not run on the routed block's
-  views in this commit.
+- The views carry one clock-to-output delay per arc (the longest), so output hold is optimistic in
+  them by up to 112.6 ps (`wt_last` at SS), and the block's derates are counted again at the top
+  (output setup 12.5 ps pessimistic): `make check-views` fails on 1,087 of 1,980 arcs (r11). Flat
+  timing of the pair (`make check-flat`) fails on the block's own misses; the chain link between the
+  copies meets setup by 574.0 ps and hold by 65.8 ps at FF, 20.3 ps less than the views show.
 - `runs/signoff.csv` has not been written (no `signoff run --record` yet).
 - Placed cells are far above the 50,000 that the requirements expect (see run r01).
