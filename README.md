@@ -71,12 +71,13 @@ and the flow of `bfw` through global placement with `signoff run --early` on the
 placed database with `signoff run --early` on it.
 
 Other targets: `make bench`, `make mutants`, `make coverage`; the block's stages `make synth`,
-`floorplan`, `place`, `place-detail`, `cts`, `route` and `final` (GDS); `make views` (LEF and a
-Liberty view a corner from the routed block); the pair's stages `make pair-synth` to `pair-final`;
-the own checks `make checks` and `make pair-checks` (reset X, scan shift, SLVT share, clock tree,
-Liberty views against the block, chain pin match, flat timing of the pair), each with a `-misses`
-target that must fail on a bad input. `make signoff` rebuilds both levels to GDS, runs `signoff` on
-both and every own check; it takes hours and runs outside CI. Open misses stand in `signoff/pending`.
+`floorplan`, `place`, `place-detail`, `cts`, `route`, `eco` (timing ECO on the routed block, which
+`final` uses only with `FLOW_ECO=1`) and `final` (GDS); `make views` (LEF and a Liberty view a
+corner from the routed block); the pair's stages `make pair-synth` to `pair-final`; the own checks
+`make checks` and `make pair-checks` (reset X, scan shift, SLVT share, clock tree, Liberty views
+against the block, chain pin match, flat timing of the pair), each with a `-misses` target that must
+fail on a bad input. `make signoff` rebuilds both levels to GDS, runs `signoff` on both and every
+own check; it takes hours and runs outside CI. Open misses stand in `signoff/pending`.
 
 ## Open items
 
