@@ -124,10 +124,13 @@ block GDS of this run.
 
 *bfw_pair (GDS): u_west and u_east across the 10.368 um channel, the M9 grid in outline.*
 
-Every check of the pair that had finished at the commit passed (design, bench, coverage, mutants,
-gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, parasitics, slack 24 of
-24, clocks, constrained, exceptions, corners, sdc, power, ir, lvs), except electrical: 23 pins over
-their 60 ps slew at SS, worst u_east/test_mode at 94.5 ps.
+The pair's run took 67 minutes on three cores. Passed: design, bench, coverage, mutants, gatesim,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, parasitics, slack (24 of 24),
+clocks, constrained, exceptions, corners, sdc, power, ir (fed at the bump points), lvs and drc (on the
+183 of 912 windows that it draws). Failed: electrical, 23 pins over their 60 ps slew at SS, worst
+u_east/test_mode at 94.5 ps. Open: levels (no run of bfw's own on this GDS in the default output
+folder, and that run is not a pass) and record (no --record run). Its verdict was FAIL also for the
+pending rows written before the block had a GDS (power, ir, drc, lvs), now removed.
 
 Own checks of the pair on this run:
 

@@ -38,7 +38,7 @@ an access point (DRT-1231). `bfw_pair` was built on that block's views and GDS.
 | SLVT share | 35% at most | 13.5% of cells | r11, `make check-vt` |
 | Global routing overflow, DRC, LVS | 0 | 0 overflow; 0 detailed-routing violations; `signoff` routing passes, drc passes on the 74 of 368 windows it draws, lvs passes (metal traced to the pins; the kit has no LVS deck) | r11 |
 | Power, IR drop of `bfw` | drop 1% | 104.4 mW on the bench workload (59.2 mW of it the SRAMs' stated figures); drop VDD 1.06%, VSS 1.35% | r11 `signoff` |
-| `bfw_pair`: setup, hold, IR drop, grid | met, 2% | slack 24 of 24 items pass; grid 7/7; ir passes | r11 pair `signoff` |
+| `bfw_pair`: setup, hold, IR drop, grid, DRC | met, 2% | slack 24 of 24 items pass; grid 7/7; ir, drc (183 of 912 windows) and lvs pass; 23 copy pins over their 60 ps input slew | r11 pair `signoff` |
 | Crossings | every crossing listed | pass on the routed netlist | r11 `signoff` |
 
 ## Layout of the repository
