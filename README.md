@@ -18,9 +18,10 @@ Figures come from the RTL of commit 8e6948b and the runs named; `runs/README.rst
 runs. `bfw` has been routed to GDS (run r11, die 220.32 x 159.3 um, 56.1% of the core taken by
 standard cells and SRAMs) and both levels have been through `signoff` in both modes at SS, TT and FF.
 Neither is signed off: the block misses setup, hold, slew, IR drop, clock slew at TT and, in the own
-clock check, insertion delay and skew, each listed in `signoff/pending` with its figure. The layout that went through `signoff` was finished without
-the timing ECO (`make final`, whose default leaves the ECO out): the ECO's detailed routing stopped twice on a pin without
-an access point (DRT-1231). `bfw_pair` was built on that block's views and GDS.
+clock check, insertion delay and skew, each listed in `signoff/pending` with its figure. The layout
+that went through `signoff` was finished without the timing ECO (`make final`, whose default leaves
+the ECO out): the ECO's detailed routing stopped twice on a pin without an access point (DRT-1231).
+`bfw_pair` was built on that block's views and GDS.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
