@@ -3,19 +3,19 @@ r11: first routed bfw, GDS, sign-off of both levels
 
 r11 ran ``make final FLOW_CORES=7 BFW_BUILD=...`` from an empty build folder on commit 8e6948b (the
 ingest descriptor storing only the JOB_CFG fields), with the corrected floorplan of c03456f. It is the
-first run of ``bfw`` to pass detailed routing. The block was finished twice:
-
-- without the ECO (the database that detailed routing wrote, as ``make final`` now does by default,
-  run in a copy of the build folder); this layout went through ``signoff`` and is the block inside
-  ``bfw_pair``;
-- with the timing ECO of ``flow/eco.tcl`` (see below).
+first run of ``bfw`` to pass detailed routing. The routed block was finished without the ECO (the
+database that detailed routing wrote, as ``make final`` now does by default, run in a copy of the
+build folder); this layout went through ``signoff`` and is the block inside ``bfw_pair``. The timing
+ECO of ``flow/eco.tcl`` was tried twice on the same routing and stopped in detailed routing both
+times (see below).
 
 .. image:: img/r11_bfw.png
    :width: 700
 
 *The routed bfw (GDS of the run without the ECO, drawn by scripts/gds_picture.py): M2 blue, M3 red,
 M4 green, M5 orange, M6 purple, M7 cyan, M8 and M9 in outline. The SRAMs are empty cells in the GDS;
-only the grid's M5 straps cross them.*
+the grid's M5 straps and signal wires on M5 to M7 cross
+them.*
 
 Stages
 ------
