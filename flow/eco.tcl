@@ -1,9 +1,10 @@
-# Timing ECO on the routed block: repair slew and capacitance, then setup and hold, with the extracted
-# parasitics of flow/eco_extract.tcl, then reroute only the nets that changed. Reads 5_route.odb and
+# Timing ECO on the routed block, after flow/eco_prep.tcl: repair slew and capacitance, then setup and
+# hold, with the extracted parasitics of flow/eco_extract.tcl (less the nets that the first part
+# changed), add supply straps beside the SRAMs, then route every net again. Reads 5_4_eco_prep.odb and
 # writes 5_4_eco.odb; 5_route.odb is left as detailed routing wrote it, so the stage can be redone from
 # it. Timing after the ECO is read in the final report, which extracts the new wires.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_4_eco_prep.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set results $::env(RESULTS_DIR)
@@ -15,7 +16,7 @@ set block [ord::get_db_block]
 # it names; nets that the repairs change are estimated from placement.
 estimate_parasitics -placement
 foreach scene [sta::scenes] {
-  read_spef -corner $scene $results/5_4_eco_before.spef
+  read_spef -corner $scene $results/5_4_eco_prep.spef
 }
 
 proc eco_report {label file} {
@@ -57,19 +58,25 @@ foreach inst [$block getInsts] {
 # On a routed database repair_timing estimates every net it changes from incremental global routes
 # ('detailed_routing' source), and a database loaded after detailed routing lacks them where a pin has
 # moved (RSZ-0074, then a crash in GlobalRouter::getPinGridPositions on a test block). Here the
-# repairs run with the placement estimate for changed nets; the others keep their extracted
-# parasitics, and every changed net is routed again below.
+# repairs estimate the nets they change from placement; the other nets keep their extracted
+# parasitics, and every net is routed again at the end.
 remove_fillers
 rename design_is_routed eco_design_is_routed
 proc design_is_routed {args} {
   return 0
 }
 est::set_parasitics_src placement
+
+
+# Margins of 10 ps: rerouting every net moved slack by up to 7 ps on a test block, and hold inside a
+# block reads 4 to 6 ps worse in the pair's flat timing than in the block alone.
 repair_design -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -verbose
+repair_timing -hold -hold_margin 10 -verbose
+
 rename design_is_routed {}
 rename eco_design_is_routed design_is_routed
+eco_report "after repair, estimated" $reports/5_4_eco_after_electrical.rpt
 set locked {}
 dict for {name master} $placed {
   set inst [$block findInst $name]
@@ -84,64 +91,36 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose cells moved, changed or were added lose their wires. Incremental global routing takes
-# only the nets that change while it is open, so each such net is disconnected from one of its pins
-# and connected again inside it; the router then gives them new guides.
+# Nets whose cells moved, changed or were added get new guides from global routing; every other net
+# keeps its guide. Rerouting only those nets and their neighbours' stopped twice in r11 on DRT-1231
+# (a pin of an untouched net without an access point, ten minutes into detailed routing), so every
+# signal wire is destroyed and detailed routing starts again from the guides.
+set handle [open $results/5_4_eco_changed.txt]
+set prepared [dict create]
+foreach name [split [string trim [read $handle]] "\n"] {
+  dict set prepared $name 1
+}
+close $handle
 set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
-  lappend touched $net
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net] && ![dict exists $prepared $name]} continue
+  lappend touched $name
 }
-# Detailed routing stopped on a pin of an untouched net beside a moved cell (net15989, a scan enable
-# branch, DRT-1231, run r11): the new neighbours had taken the pin's access point. The signal nets of
-# every cell in the same row within 0.5 um of a new, resized or moved cell are routed again too.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {int(0.5 * $dbu)}]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set is_locked [dict create]
-foreach inst $locked {
-  dict set is_locked [$inst getName] 1
-}
-set in_touched [dict create]
-foreach net $touched {
-  dict set in_touched [$net getName] 1
-}
-set neighbour_nets 0
-foreach inst [$block getInsts] {
-  if {[dict exists $is_locked [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry nx0 nx1 neighbour
-    if {$nx1 < $x0 || $nx0 > $x1} continue
-    foreach iterm [$neighbour getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      if {[dict exists $in_touched [$net getName]]} continue
-      dict set in_touched [$net getName] 1
-      lappend touched $net
-      incr neighbour_nets
-    }
-  }
-}
-puts "eco: $neighbour_nets nets of neighbouring cells added"
-set names {}
-foreach net $touched {
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
-  lappend names [$net getName]
 }
-puts "eco: [llength $touched] nets to reroute"
-set_nets_to_route $names
+puts "eco: [llength $touched] nets changed, wires of $destroyed nets destroyed"
+source $::env(BFW_ROOT)/flow/eco_straps.tcl
+puts "eco: [eco_edge_straps $block] supply shapes added beside the SRAMs"
+set_nets_to_route $touched
 global_route
 
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
@@ -159,4 +138,4 @@ check_placement
 
 orfs_write_db $results/5_4_eco.odb
 file copy -force $results/5_route.sdc $results/5_4_eco.sdc
-puts "eco: written $results/5_4_eco.odb ([llength $touched] nets rerouted)"
+puts "eco: written $results/5_4_eco.odb ([llength $touched] nets changed, every net rerouted)"

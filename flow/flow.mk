@@ -41,7 +41,7 @@ FLOORPLAN_SETUP_MARGIN ?= -2000
 
 FLOW_SELF = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: synth floorplan place place-detail cts route eco final flow-eco-steps flow-final-steps signoff-early \
+.PHONY: synth floorplan place place-detail cts route eco final flow-eco-steps flow-eco-repair flow-final-steps signoff-early \
         check-floorplan check-floorplan-misses flow-ci \
         flow-synth-steps flow-floorplan-steps flow-place-steps
 
@@ -98,14 +98,23 @@ route: cts
 	$(STAMP) $(FLOW_STAMPS)/route --inputs $(FLOW_STAMPS)/cts $(FLOW_ROOT)/flow/route.mk \
 	  --outputs $(FLOW_RESULTS)/5_route.odb -- $(ORFS) do-route
 
-# Timing ECO on the routed block: extraction in a session of its own (flow/eco_extract.tcl), then repair
-# and rerouting of the changed nets (flow/eco.tcl)
+# ECO on the routed block: extraction in a session of its own (flow/eco_extract.tcl), then clock leaf
+# splits, port buffers, repair, supply straps beside the SRAMs and routing again (flow/eco.tcl)
+ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_prep.tcl spef_drop.py eco.tcl eco_straps.tcl)
+
 eco: route
-	$(STAMP) $(FLOW_STAMPS)/eco --inputs $(FLOW_STAMPS)/route $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco.tcl \
+	$(STAMP) $(FLOW_STAMPS)/eco --inputs $(FLOW_STAMPS)/route $(ECO_SCRIPTS) \
 	  --outputs $(FLOW_RESULTS)/5_4_eco.odb -- $(FLOW_SELF) flow-eco-steps
 
 flow-eco-steps:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(FLOW_SELF) flow-eco-repair
+
+# From the extracted parasitics on: the clock leaf splits and port buffers, then repair and routing
+flow-eco-repair:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_prep.tcl RUN_LOG_NAME_STEM=5_4_eco_prep
+	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/spef_drop.py $(FLOW_RESULTS)/5_4_eco_before.spef $(FLOW_RESULTS)/5_4_eco_changed.txt \
+	  $(FLOW_RESULTS)/5_4_eco_prep.spef
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Finishing starts from detailed routing's database, or with FLOW_ECO=1 from the ECO's. The ECO is not

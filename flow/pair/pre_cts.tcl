@@ -37,3 +37,75 @@ foreach {clock lane_offset} {clk 0.0 hclk 2.7} {
 }
 
 global_connect
+
+# Long nets at the copies' pins. In r11 the copies' test_mode inputs (94.5 ps at SS) and wt_tag
+# outputs (93 ps) broke the 60 ps that the pair holds every net to: placement's repair had left one
+# buffer far from the pin. Each copy pin whose slew reads over 40 ps on the placement estimate (routed
+# wires came out about 30% slower), and each input whose driver is over 20 um away, gets a buffer of
+# its own 2 um outside the copy's edge, driving the pin (an input) or the net's loads (an output);
+# legalisation puts it on a row.
+set pin_slew_limit 40.0
+set pin_driver_distance 20.0
+estimate_parasitics -placement
+set pin_buffers 0
+foreach copy {u_west u_east} {
+  set inst [$block findInst $copy]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / $dbu}]
+  set x1 [expr {[$box xMax] / $dbu}]
+  set y0 [expr {[$box yMin] / $dbu}]
+  set y1 [expr {[$box yMax] / $dbu}]
+  set candidates {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set name [[$iterm getMTerm] getName]
+    if {$name in {clk hclk}} continue
+    set pin [get_pins $copy/$name]
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} continue
+    # The placement estimate read 40 ps or less at test_mode, routed 94.5 ps: an input whose driver
+    # stands more than 20 um away is buffered too.
+    set far 0
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found px py
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lassign [$other getAvgXY] found dx dy
+          set far [expr {(abs($dx - $px) + abs($dy - $py)) / $dbu > $pin_driver_distance}]
+        }
+      }
+    }
+    if {$slew <= $pin_slew_limit && !$far} continue
+    lappend candidates [list $iterm $pin $slew]
+  }
+  foreach entry $candidates {
+    lassign $entry iterm pin slew
+    set name [[$iterm getMTerm] getName]
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
+    # Out through the nearest edge
+    set edges [list [list [expr {$x - $x0}] [expr {$x0 - 2.0}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 2.0}] $y] \
+                    [list [expr {$y - $y0}] $x [expr {$y0 - 2.0}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 2.0}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance bx by
+    set buffer_name [regsub -all {[\[\]]} "${copy}_${name}_pin" _]
+    if {[$iterm isInputSignal]} {
+      set loads $pin
+    } else {
+      set loads {}
+      foreach other [[$iterm getNet] getITerms] {
+        if {$other ne $iterm && [$other isInputSignal]} {
+          lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+        }
+      }
+      if {$loads eq {}} continue
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location [list $bx $by] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_y
+    incr pin_buffers
+    puts [format "pair: %s/%s (%.1f ps) buffered at (%.1f, %.1f)" $copy $name $slew $bx $by]
+  }
+}
+puts "pair: $pin_buffers pin buffers"
+global_connect
