@@ -71,7 +71,58 @@ est::set_parasitics_src placement
 # Margins of 10 ps: rerouting every net moved slack by up to 7 ps on a test block, and hold inside a
 # block reads 4 to 6 ps worse in the pair's flat timing than in the block alone.
 repair_design -verbose
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -verbose
+
+# What repair_design leaves (r12 round 2: an AOI21x1 on 25.9 fF and 38.7 um of wire to a BUFx10,
+# start_data[29], and 50 pins over the slew limit at SS) gets a buffer halfway between the net's
+# driver and the centre of its loads.
+proc buffer_violators {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set handle [open $file]
+  set nets [dict create]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    dict set nets [get_full_name $net] $net
+  }
+  close $handle
+  set added 0
+  dict for {name net} $nets {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || $loads eq {}} continue
+    lassign [$driver getAvgXY] found dx dy
+    set lx 0.0
+    set ly 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set lx [expr {$lx + $x}]
+      set ly [expr {$ly + $y}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set bx [expr {($dx + $lx / [llength $loads]) / 2.0 / $dbu}]
+    set by [expr {($dy + $ly / [llength $loads]) / 2.0 / $dbu}]
+    # (without names, insert_buffer crashed in makeNewName)
+    incr added
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -location [list $bx $by] \
+      -buffer_name eco_electrical_$added -net_name eco_electrical_net_$added
+  }
+  return $added
+}
+puts "eco: [buffer_violators $reports/5_4_eco_electrical_left.rpt] nets over a slew or capacitance limit buffered after repair_design"
+set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 10}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 rename design_is_routed {}
@@ -91,10 +142,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose cells moved, changed or were added get new guides from global routing; every other net
-# keeps its guide. Rerouting only those nets and their neighbours' stopped twice in r11 on DRT-1231
-# (a pin of an untouched net without an access point, ten minutes into detailed routing), so every
-# signal wire is destroyed and detailed routing starts again from the guides.
+# Nets whose cells moved, changed or were added lose their wires and get new guides from global
+# routing; every other net keeps its wires and guide. With ECO_REROUTE=all every signal wire is
+# destroyed and detailed routing starts again from the guides (the first round of r12, after the
+# partial reroute had stopped twice in r11 on DRT-1231, a pin of an untouched net without an access
+# point). If the partial reroute stops, every wire is destroyed and detailed routing runs again.
 set handle [open $results/5_4_eco_changed.txt]
 set prepared [dict create]
 foreach name [split [string trim [read $handle]] "\n"] {
@@ -108,26 +160,57 @@ foreach net [$block getNets] {
   if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net] && ![dict exists $prepared $name]} continue
   lappend touched $name
 }
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+proc destroy_wires {block names} {
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
+  return $destroyed
 }
-puts "eco: [llength $touched] nets changed, wires of $destroyed nets destroyed"
+proc all_signal_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set reroute [expr {[env_var_exists_and_non_empty ECO_REROUTE] ? $::env(ECO_REROUTE) : "changed"}]
+if {$reroute eq "all"} {
+  set destroyed [destroy_wires $block [all_signal_nets $block]]
+} else {
+  set destroyed [destroy_wires $block $touched]
+}
+puts "eco: [llength $touched] nets changed, wires of $destroyed nets destroyed ($reroute)"
 source $::env(BFW_ROOT)/flow/eco_straps.tcl
 puts "eco: [eco_edge_straps $block] supply shapes added beside the SRAMs"
-set_nets_to_route $touched
+# (set_nets_to_route looks the names up in STA, which missed the 228 escaped names of r12's first
+# attempt, so the database's nets are handed over directly.)
+foreach name $touched {
+  grt::add_net_to_route [$block findNet $name]
+}
 global_route
 
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {$reroute eq "all"} {
+    error $message
+  }
+  puts "eco: detailed routing of the changed nets stopped ($message); every wire is destroyed and routed again"
+  set reroute all
+  puts "eco: wires of [destroy_wires $block [all_signal_nets $block]] more nets destroyed"
+  detailed_route {*}$route_args
+}
 if {![design_is_routed]} {
   error "eco: nets left unrouted after detailed routing"
 }
@@ -138,4 +221,4 @@ check_placement
 
 orfs_write_db $results/5_4_eco.odb
 file copy -force $results/5_route.sdc $results/5_4_eco.sdc
-puts "eco: written $results/5_4_eco.odb ([llength $touched] nets changed, every net rerouted)"
+puts "eco: written $results/5_4_eco.odb ([llength $touched] nets changed, rerouted: $reroute)"

@@ -5,7 +5,9 @@
 # (Edits in the repair session itself left the estimator with invalid nets: EST-0104 at the next
 # repair.)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# ECO_FROM names the routed database: detailed routing's, or an earlier ECO's for a second round
+set eco_from [expr {[env_var_exists_and_non_empty ECO_FROM] ? $::env(ECO_FROM) : "5_route"}]
+load_design $eco_from.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set results $::env(RESULTS_DIR)
@@ -41,7 +43,9 @@ proc split_clock_leaves {block limit} {
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $limit} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
     if {$net eq "NULL"} continue
     set name [$net getName]
     if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
@@ -116,7 +120,11 @@ proc split_clock_leaves {block limit} {
     set index 0
     foreach chunk $chunks centre $centres {
       if {$index != $best} {
+        # (a second round finds the first round's names taken)
         set copy_name "eco_clk_split_[incr ::eco_clock_copies]"
+        while {[$block findInst $copy_name] ne "NULL"} {
+          set copy_name "eco_clk_split_[incr ::eco_clock_copies]"
+        }
         set copy [odb::dbInst_create $block $master $copy_name]
         set copy_net [odb::dbNet_create $block "${copy_name}_net"]
         $copy_net setSigType CLOCK

@@ -79,6 +79,20 @@ proc eco_edge_straps {block} {
       set steps [expr {($gap - $clearance) / $step}]
       if {$steps < 1} continue
       set shift [expr {$steps * $step * ($side eq "left" ? 1 : -1)}]
+      # A second ECO round finds the copy of the first in place
+      set present 0
+      foreach swire [$vss getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box xMin] == $sx0 + $shift
+              && [$box yMin] <= [$mbox yMin] && [$box yMax] >= [$mbox yMax]} {
+            set present 1
+          }
+        }
+      }
+      if {$present} {
+        puts "eco: straps beside [$inst getName] ($side) already in place"
+        continue
+      }
       # Copy both supplies' shapes in the column of the strap pair, within the SRAM's height and halo
       set window_lo [expr {$lo - int(0.1 * $dbu)}]
       set window_hi [expr {$hi + int(0.1 * $dbu)}]

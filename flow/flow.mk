@@ -41,7 +41,7 @@ FLOORPLAN_SETUP_MARGIN ?= -2000
 
 FLOW_SELF = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: synth floorplan place place-detail cts route eco final flow-eco-steps flow-eco-repair flow-final-steps signoff-early \
+.PHONY: synth floorplan place place-detail cts route eco final flow-eco-steps flow-eco-round flow-eco-repair flow-final-steps signoff-early \
         check-floorplan check-floorplan-misses flow-ci \
         flow-synth-steps flow-floorplan-steps flow-place-steps
 
@@ -103,12 +103,22 @@ route: cts
 ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_prep.tcl spef_drop.py eco.tcl eco_straps.tcl)
 
 eco: route
-	$(STAMP) $(FLOW_STAMPS)/eco --inputs $(FLOW_STAMPS)/route $(ECO_SCRIPTS) \
+	$(STAMP) $(FLOW_STAMPS)/eco --inputs $(FLOW_STAMPS)/route $(ECO_SCRIPTS) --text '$(ECO_ROUNDS)' \
 	  --outputs $(FLOW_RESULTS)/5_4_eco.odb -- $(FLOW_SELF) flow-eco-steps
 
+# Three rounds, as in run r12: the first from detailed routing's database, routing every signal net
+# again; the second and third from the round before, routing only the changed nets, with wider setup
+# margins (the repairs judge changed nets on the placement estimate, which routing then undercut).
+# ECO_FROM names the database a round starts from, ECO_REROUTE=all destroys every signal wire, and
+# ECO_SETUP_MARGIN is the setup repair's margin in ps.
+ECO_ROUNDS = 5_route:all:10 5_4_eco:changed:20 5_4_eco:changed:30
 flow-eco-steps:
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(FLOW_SELF) flow-eco-repair
+	$(foreach round,$(ECO_ROUNDS),$(FLOW_SELF) flow-eco-round ECO_FROM=$(word 1,$(subst :, ,$(round))) \
+	  ECO_REROUTE=$(word 2,$(subst :, ,$(round))) ECO_SETUP_MARGIN=$(word 3,$(subst :, ,$(round))) &&) true
+
+flow-eco-round:
+	ECO_FROM=$(ECO_FROM) $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	ECO_FROM=$(ECO_FROM) ECO_REROUTE=$(ECO_REROUTE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(FLOW_SELF) flow-eco-repair
 
 # From the extracted parasitics on: the clock leaf splits and port buffers, then repair and routing
 flow-eco-repair:
@@ -117,11 +127,9 @@ flow-eco-repair:
 	  $(FLOW_RESULTS)/5_4_eco_prep.spef
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-# Finishing starts from detailed routing's database, or with FLOW_ECO=1 from the ECO's. The ECO is not
-# the default: its detailed routing stopped twice in run r11 on a pin without an access point
-# (DRT-1231). Without density fill the flow's 6_1_fill step is a copy of its input, so the copy is
-# made here.
-FLOW_ECO ?= 0
+# Finishing starts from the ECO's database, or with FLOW_ECO=0 from detailed routing's. Without density
+# fill the flow's 6_1_fill step is a copy of its input, so the copy is made here.
+FLOW_ECO ?= 1
 ifeq ($(FLOW_ECO),0)
 FINAL_FROM = route
 FINAL_STEM = 5_route
