@@ -132,3 +132,14 @@ SRAM views with their 10% derate, so timing through the SRAMs is an estimate.
      - 0
      - 75,679
      - 16,665
+   * - `r12 <r12_eco.rst>`_
+     - 8e6948b
+     - three ECO rounds on r11's routing (0 violations after each), GDS, `signoff` of both levels
+       recorded
+     - -75.6 after round 1, -21.2 after round 2, -8.95 after round 3 (SS, extracted)
+     - -11.07 ns, -0.086 ns, -0.025 ns (342, 13 and 3 endpoints)
+     - -4.3, +4.6, +4.6 (FF)
+     - 0 (r11)
+     - 0
+     - 75,679
+     - 16,665
