@@ -7,6 +7,9 @@ FF with ideal clocks, which means little before the tree. Cells and area are fro
 (standard cells and macros, before scan and repair buffers). Every figure rests on the typical-only
 SRAM views with their 10% derate, so timing through the SRAMs is an estimate.
 
+``signoff.csv`` is written by ``signoff run --record``: the main figures of the last recorded run of
+each level (run r12), which the check ``record`` compares later runs against.
+
 .. list-table::
    :header-rows: 1
 
