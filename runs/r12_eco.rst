@@ -208,7 +208,7 @@ Own checks of the pair:
     pin-match: PASS: 72 pairs match, on M4, y 98.544 to 125.832 um
     compare-views: SS 315, TT 199, FF 194 arcs beyond 10 ps; largest 105.1 ps (wt_last output hold
                    at SS: one clock-to-output per arc, the longest); output setup up to 15.6 ps
-                   pessimistic; FAIL: 708 port arcs
+                   pessimistic; rst_n setup 10.1 to 16.4 ps optimistic; FAIL: 708 port arcs
       corner check  flat worst  flat total  link flat  link views  views - flat
       SS     setup       -97.8      -534.0      566.1       579.5          13.4
       FF     hold         -1.3        -2.6       65.4        85.5          20.1
