@@ -51,7 +51,7 @@ SIGNOFF_CHECK_FILES = SCAN_ODB=$(FINAL_RESULTS)/6_final.odb VT_ODB=$(FINAL_RESUL
 
 signoff:
 	$(MAKE) final
-	$(MAKE) views
+	$(MAKE) handoff
 	$(MAKE) pair-final
 	status=0; \
 	$(SIGNOFF) run signoff/bfw.toml -j $(SIGNOFF_CORES) || status=1; \

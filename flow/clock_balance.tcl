@@ -45,8 +45,8 @@ proc balance_is_sink {iterm} {
   return [expr {[[$iterm getMTerm] getName] eq "CLK" && ([string match SDF* $name] || [string match DFF* $name])}]
 }
 
-# Mean register arrival of each leaf: a net of sinks only, driven by a tree buffer, padded at the
-# driver's input; or a register that hangs on a net of the tree's upper levels, padded alone
+# Mean register arrival of each leaf: a net of sinks only, driven by a tree buffer or a clock gate,
+# padded at the driver's clock input; or a register that hangs on a net of the tree's upper levels, padded alone
 proc balance_leaf_arrivals {} {
   set sums [dict create]
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* || ref_name =~ DFF*"] -filter "name == CLK"] {
@@ -57,7 +57,7 @@ proc balance_leaf_arrivals {} {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     set driver [balance_driver $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     set leaf 1
@@ -99,9 +99,13 @@ foreach pass {1 2} {
     lassign $key kind object
     if {$kind eq "net"} {
       set driver [[balance_driver $object] getInst]
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set input $iterm
+      # A clock gate is padded at its clock pin, a buffer at its one input
+      set input [$driver findITerm CLK]
+      if {$input eq "NULL"} {
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set input $iterm
+          }
         }
       }
     } else {

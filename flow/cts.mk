@@ -11,6 +11,10 @@ CTS_BUFFERS = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -balance_levels -repair_clock_nets -buf_list {$(CTS_BUFFERS)}
 export CTS_GATE_CELL = ICGx3_ASAP7_75t_L
+# A copy of each clock gate per leaf cluster of its registers (flow/pre_cts.tcl), sized as the tree's
+# own leaf clusters: at most 20 registers within 30 um (width plus height of their box).
+export CTS_GATE_SINKS = 20
+export CTS_GATE_SPAN = 30
 
 # Leaf balancing after the tree (flow/clock_balance.tcl): one BUFx4 of SLVT adds about 22 ps at SS.
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL

@@ -1,6 +1,7 @@
 # SRAMs back on the register tree, then port budgets against the built tree and timing repair
 
 global sram_clock_nets
+set ::sram_clock_buffers 0
 set block [ord::get_db_block]
 
 # The leaf of the SRAM's own clock net nearest to its clock pin; the net itself if it has no tree
@@ -51,9 +52,41 @@ foreach entry $sram_clock_nets {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts "cts: [$inst getName] clocked from [$best getName]"
+  # The SRAM's clock pin (25 fF, as much as 40 register clock pins) gets a buffer of its own, a copy of
+  # that leaf's driver on the same input net, at the pin. On the leaf itself it gave the eight leaves
+  # with an SRAM 49 to 60 ps of slew at SS on the placement estimate, against at most 33 elsewhere.
+  set driver ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$best eq $original || $driver eq ""} {
+    $pin connect $best
+    puts "cts: [$inst getName] clocked from [$best getName]"
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_sram_[incr ::sram_clock_buffers]"]
+  set net [odb::dbNet_create $block "clknet_sram_$::sram_clock_buffers"]
+  $net setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set upstream [$iterm getNet]
+    }
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $upstream
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $pin connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$inst getName] clocked by [$buffer getName] beside [$driver getName] of [$best getName]"
 }
+global_connect
 
 source $::env(BFW_ROOT)/flow/clock_balance.tcl
 

@@ -7,7 +7,7 @@ PAIR_CHECKS_PYTHON ?= python3
 PAIR_CHECKS_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 PAIR_CHECKS_BLOCK ?= $(or $(BFW_BUILD),$(PAIR_CHECKS_ROOT)/build/flow/bfw)/results/asap7/bfw/base
 PAIR_CHECKS_TOP ?= $(PAIR_CHECKS_ROOT)/build/flow/bfw_pair/results/asap7/bfw_pair/base
-PAIR_CHECKS_VIEWS ?= $(PAIR_CHECKS_ROOT)/build/views/bfw
+PAIR_CHECKS_VIEWS ?= $(PAIR_CHECKS_ROOT)/build/handoff/bfw
 
 .PHONY: pair-checks pair-checks-misses check-views check-views-misses check-pins check-pins-misses check-flat \
         check-flat-misses

@@ -4,11 +4,11 @@ design = "designs/bfw_pair.json"
 # The top's own cells: port buffers, clock trunks and hold buffers around the two copies
 cells = 1000
 
-# Results of the pair's flow, the block's views and its routed layout; -D points at other folders
+# Results of the pair's flow and the block's hand-off folder (make handoff: views and routed layout);
+# -D points at other folders
 [vars]
 results = "build/flow/bfw_pair/results/asap7/bfw_pair/base"
-views = "build/views/bfw"
-block = "build/flow/bfw/results/asap7/bfw/base"
+views = "build/handoff/bfw"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -19,7 +19,7 @@ gds = "$results/6_final.gds"
 [[macro]]
 name = "bfw"
 lef = "$views/bfw.lef"
-gds = "$block/6_final.gds"
+gds = "$views/bfw.gds"
 lib = { slow = "$views/bfw_ss.lib", typical = "$views/bfw_tt.lib", fast = "$views/bfw_ff.lib" }
 
 # The block's memories: the kit's fakeram model ORs writes and fakeram7_256x32 ships a stub

@@ -2,7 +2,7 @@
 
 PAIR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 PAIR_BUILD ?= $(PAIR_ROOT)/build/flow/bfw_pair
-PAIR_VIEWS ?= $(PAIR_ROOT)/build/views/bfw
+PAIR_VIEWS ?= $(PAIR_ROOT)/build/handoff/bfw
 BFW_BUILD ?= $(PAIR_ROOT)/build/flow/bfw
 
 export DESIGN_NAME = bfw_pair

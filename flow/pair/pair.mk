@@ -7,9 +7,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PAIR_CORES ?= 3
 PAIR_PYTHON ?= python3
 PAIR_BUILD ?= $(PAIR_ROOT)/build/flow/bfw_pair
-PAIR_VIEWS ?= $(PAIR_ROOT)/build/views/bfw
+# The pair is built from the block's hand-off files (make handoff)
+PAIR_VIEWS ?= $(PAIR_ROOT)/build/handoff/bfw
 BFW_BUILD ?= $(PAIR_ROOT)/build/flow/bfw
-PAIR_BLOCK_GDS ?= $(BFW_BUILD)/results/asap7/bfw/base/6_final.gds
+PAIR_BLOCK_GDS ?= $(PAIR_VIEWS)/bfw.gds
 
 PAIR_RESULTS = $(PAIR_BUILD)/results/asap7/bfw_pair/base
 PAIR_STAMPS = $(PAIR_BUILD)/stamps
