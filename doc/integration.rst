@@ -28,7 +28,8 @@ stamped on the content of its inputs, from the routed block that ``BFW_BUILD`` n
    * - ``bfw.lef``
      - abstract: pins, M8 supply pins, M1 to M8 obstructed
    * - ``bfw_ss.lib``, ``bfw_tt.lib``, ``bfw_ff.lib``
-     - timing models written from the routed block with its extracted parasitics (``make views``)
+     - timing models written from the routed block with its extracted parasitics, each corner in an
+       OpenSTA session of its own
    * - ``bfw.v``
      - final scan-inserted netlist, without supply ports and without taps and fillers
    * - ``bfw.spef``
@@ -42,6 +43,10 @@ arcs, which the top's netlist leaves unconnected. The GDS holds the eight SRAMs 
 after their masters, because the kit's fakeram macros come as abstracts only. ASAP7 has a single set
 of extraction rules in OpenRCX, so the flow extracts one corner, and ``bfw.spef`` serves SS, TT and FF
 alike.
+
+``bfw_pair`` is built and signed off from exactly these files: ``make signoff`` runs ``make handoff``
+after the block's flow, and the pair's flow, its ``signoff`` configuration and its own checks read the
+LEF, the Liberty models and the GDS from ``build/handoff/bfw``.
 
 ``make handoff-check`` loads each SDC against ``bfw.v`` at every corner, runs the chain pin match on
 ``bfw.lef`` and compares the Liberty models with the block (``check-pins`` and ``check-views``). In

@@ -693,16 +693,23 @@ than pdngen's default, which breaks the cut spacing rule.
 Clock tree
 ----------
 
-``clk`` enters in the middle of the north edge and reaches about 7,750 registers, the 23 clock gates
-and the eight SRAMs. The tree builder makes one H-tree over the ungated registers and one over the
-clock gates, each gate starting a small tree of its own, and evens out the mean arrival of the gated
-trees with a few delay buffers. We give it leaf clusters of at most 20 registers within 30 um, so that
-every leaf wire stays under the 60 ps clock slew limit at TT without splitting leaves later. Each clock
-gate becomes an ICGx3 and moves to the centre of its registers before the tree is built
-(``flow/pre_cts.tcl``): the gates had sat by their enable logic, up to 40 um away, and their ICGx1
-drove that first wire slowly. The SRAM clock pins are disconnected before the tree and hung on the
-nearest leaf afterwards whose other sinks are all registers, so the SRAMs are clocked with the
-registers that they talk to. Clock wires are routed on M4 to M7 and estimated on M5.
+``clk`` enters in the middle of the north edge and reaches about 7,750 registers, the clock gates and
+the eight SRAMs. The RTL has 23 clock gates (the lanes' operand, sum, accumulate and multiply gates and
+the covariance port's read, hold, round and result gates), each over 80 to 328 registers spread across
+its unit. The tree builder clusters sinks only on nets of more than about 200 of them: below that it
+builds a plain H-tree whose leaves take up to 15 sinks each, wherever they lie, and in r16 such leaves
+spread over up to 40 x 22 um and came late once routed. So each gate gets a copy per leaf cluster of its
+registers before the tree is built (``flow/pre_cts.tcl``): the registers are cut in two along the longer
+side of their box, again and again, until every part holds at most 20 registers within 30 um (width
+plus height), and each part gets an ICGx3 with the gate's clock, enable and test enable, at the part's
+centre. The 23 gates so become 346 (on r16's placement). The tree builder then makes one H-tree over the
+ungated registers, in leaf clusters of at most 20 registers within 30 um, and one over the clock gates,
+and evens out the two with a few delay buffers. Every leaf wire so stays short enough for the 60 ps
+clock slew limit at TT without splitting leaves later. The SRAM clock pins are disconnected before the
+tree and, once it is built, each gets a buffer of its own, a copy of the driver of the nearest leaf
+whose sinks are all registers, on that driver's input net and beside the pin: an SRAM clock pin has
+25 fF, as much as 40 register clock pins, and on a leaf it gave that leaf 49 to 60 ps of slew at SS.
+Clock wires are estimated on M5.
 
 An H-tree is balanced by its topology, but the leaves far from its branch points still come late: in
 the first tree of r16 the mean arrival of the leaves ranged from 260 to 321 ps at SS. So every leaf

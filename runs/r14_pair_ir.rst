@@ -83,9 +83,12 @@ last digit before the flow was rerun, and its supply shapes match those of the r
 Not checked
 -----------
 
-* There is no ``drc`` or ``lvs`` result for this layout yet. The fingers are the project's first M9
-  drawn against the preferred direction and its first hand-made V8 arrays, so drc is the check to
-  watch.
+* There was no ``drc`` or ``lvs`` result for this layout when the run ended. The fingers are the
+  project's first M9 drawn against the preferred direction and its first hand-made V8 arrays, so drc
+  is the check to watch. A later ``signoff run signoff/bfw_pair.toml --only drc -j 4`` on this pair
+  (r12's block GDS as the copies) passed, 3 of 3 items, in 41 minutes: the deck ran on 183 of the
+  die's 912 windows, and 88,461 markers in 15 rules that stock blocks break too were not judged
+  (``signoff``'s own notes). ``lvs`` was not run on it.
 * Timing of the rebuilt pair was not rerun. Signal routing is unchanged in length, but the
   extraction and the hand-off views were not compared.
 * The figures rest on how the solver draws a copy's current, at the middle of each M8 pin. They hold
