@@ -718,43 +718,44 @@ each at SS) in front of its driver (``flow/clock_balance.tcl``). A register that
 upper level of the tree gets such a chain of its own. The first pass rounds down, and a second pass
 takes what is left.
 
-.. list-table:: Latest ungated path of the r16 tree after the tree step, SS, placement estimate
+.. list-table:: Two paths of the r17 tree after the tree step, SS, placement estimate
    :header-rows: 1
 
    * - Level
-     - Cells
-     - Delay (ps)
-     - Arrival (ps)
-   * - ``clk`` pin to the root buffer (23 fF of wire)
-     - port
-     - 45
-     - 45
-   * - root of the register tree
-     - BUFx12
-     - 33
-     - 79
-   * - H-tree, five levels
-     - BUFx12, BUFx8
-     - 26 to 33 each
-     - 233
-   * - balance
-     - 0 to 4 BUFx4 a leaf (883 in all)
-     - 22 to 28 each
-     - 283
-   * - leaf and its wire
-     - BUFx12, 20 registers
-     - 37
-     - 320
+     - Ungated register (latest, ``u_norm``)
+     - Gated register (``gen_lane[0]`` operand gate)
+   * - ``clk`` pin and its wire
+     - 32 ps
+     - 37 ps
+   * - root: the builder's delay buffer and the register tree's root, or the gates' tree root
+     - BUFx12, BUFx12: 59 ps
+     - BUFx12: 37 ps
+   * - H-tree levels
+     - five, BUFx12 and BUFx8, 25 to 34 ps each: 153 ps
+     - three, BUFx8 and BUFx12, 30 to 32 ps each, and one delay buffer: 119 ps
+   * - balance (``flow/clock_balance.tcl``)
+     - one BUFx4: 31 ps
+     - none
+   * - leaf buffer
+     - BUFx12, 20 registers: 24 ps
+     - BUFx12, 4 gate copies: 24 ps
+   * - gate copy and the levels below it
+     - 
+     - ICGx3: 20 ps, two BUFx12 below it (12 registers on the second): 43 ps
+   * - arrival at the register
+     - 300.2 ps
+     - 280.1 ps
 
-A gated register sees the root, two or three levels of the gate tree (and up to two of the builder's
-delay buffers), its ICGx3 (24 to 32 ps), two or three levels below the gate and its balance buffers.
 The targets at SS are an insertion delay of at most 350 ps, a skew of at most 80 ps, and the
-registers on port paths within 30 ps of the mean arrival. After the tree step of r16, on the
-placement estimate, the registers arrived between 287.6 and 320.0 ps (skew 32.4 ps, mean 307.6 ps)
-and the SRAMs between 301.8 and 332.6 ps. Routed and extracted, the mean stayed at 308.6 ps, but
-leaves of the gated subtrees that spread past 30 um and were routed on M2 and M3 came up to 395.6 ps
-(skew 120.5 ps), so the targets are not met yet (run r16). ``hclk`` has its own small tree in the north
-band.
+registers on port paths within 30 ps of the mean arrival. After the tree step of r17, on the
+placement estimate, the registers arrived between 283.0 and 308.4 ps (skew 25.5 ps, mean 295.2 ps)
+and the SRAMs between 278.4 and 299.0 ps. Routed and extracted (before the ECO), the mean stayed at
+290.5 ps and the register leaves routed as estimated, but the gates' own tree did not: its leaves, each
+up to four gate copies spread over up to 91 um, came out up to 80 ps slower than estimated, and the
+latest register arrived at 391.8 ps (skew 122.1 ps), so the targets are not met yet (run r17). The
+flow now clusters the gate copies as it clusters registers (``-macro_clustering_size 20
+-macro_clustering_max_diameter 30``), which has not been routed yet. ``hclk`` has its own small tree
+in the north band.
 
 Scan
 ----
