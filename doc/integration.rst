@@ -8,9 +8,10 @@ own AHB-Lite slave and interrupt on the north edge and its own weight stream to 
 south edge. These notes give what the top needs to place, power, clock and constrain the four
 instances. Ports and registers are specified in ``doc/interface.rst``.
 
-The figures come from run r12, the best routed database so far, and from its ``signoff`` run. The
-block is not signed off, and closure runs on it are still going on, so every figure below can move
-with the next routed database. Rebuild the hand-off with ``make handoff`` when it does.
+The figures come from run r17, the release run of ``bfw`` 1.0 (commit a40629d, built from a clean
+clone by ``make signoff`` and ``make handoff``), and from its ``signoff`` runs, unless another run is
+named. The block is not signed off (see Open items), so every figure below can move with the next
+routed database. Rebuild the hand-off with ``make handoff`` when it does.
 
 Hand-off files
 --------------
@@ -136,18 +137,17 @@ keeps 1% from its M8 pins inward, and the top has 2% from its bumps to those pin
      - Value
      - Source
    * - power on the bench workload, TT
-     - 104.6 mW, of which 59.2 mW is the SRAMs' stated figures (estimate)
-     - r12 ``signoff``
+     - 107.1 mW, of which 59.1 mW is the SRAMs' stated figures (estimate)
+     - r17 ``signoff``
    * - static drop inside the block
-     - VDD 0.63%, VSS 0.75% (limit 1%, estimate)
-     - r12 ``signoff``, ideal supplies at the M8 pins
+     - VDD 0.74%, VSS 0.77% (limit 1%, estimate)
+     - r17 ``signoff``, ideal supplies at the M8 pins
    * - static drop of ``bfw_pair``, bumps to the copies' pins
-     - VDD 2.21%, VSS 3.31% (limit 2%, estimate)
-     - r12 pair ``signoff``, each copy at 104.6 mW
+     - VDD 0.87%, VSS 1.36% (limit 2%, estimate)
+     - r17 pair ``signoff`` (214.3 mW for the pair on its chain workload)
 
-The pair misses its 2% with the bump plan of ``doc/spec.rst``. The drop is worst where a copy's
-current runs into its M8 pins, and how the analysis spreads that current over the pins has not been
-read yet, so the top's grid cannot be sized from these figures alone.
+Without the M9 fingers over the copies' pins, r12's pair dropped 2.21% and 3.31%: a copy's current
+reaches its M8 pins sideways, and single 1.6 um M8 pins carried it to three points each (run r14).
 
 Clocks
 ------
@@ -156,7 +156,7 @@ Clocks
 only needs to bring each clock to the four instances' pins with the same arrival. ``bfw_pair`` does
 that with a buffered trunk along the north margin to each copy (see ``doc/spec.rst``).
 
-.. list-table:: Clock arrival inside the block, from its ``clk`` and ``hclk`` pins (r12, extracted)
+.. list-table:: Clock arrival inside the block, from its ``clk`` and ``hclk`` pins (r17, extracted)
    :header-rows: 1
 
    * - Corner
@@ -166,30 +166,30 @@ that with a buffered trunk along the north margin to each copy (see ``doc/spec.r
      - ``clk`` port registers from the mean
      - ``hclk`` mean
    * - SS
-     - 282.2 ps
-     - 371.0 ps
-     - 125.3 ps
-     - 23.9 ps
-     - 68.3 ps
+     - 284.3 ps
+     - 326.7 ps
+     - 61.3 ps
+     - 18.8 ps
+     - 68.6 ps
    * - TT
-     - 218.6 ps
-     - 299.8 ps
-     - 113.0 ps
-     - 25.3 ps
-     - 52.2 ps
+     - 217.9 ps
+     - 253.6 ps
+     - 51.2 ps
+     - 15.6 ps
+     - 52.5 ps
    * - FF
-     - 184.5 ps
-     - 261.9 ps
-     - 106.5 ps
-     - 28.2 ps
-     - 43.4 ps
+     - 181.9 ps
+     - 213.9 ps
+     - 45.9 ps
+     - 13.9 ps
+     - 43.6 ps
 
-The means and the port register spread are the ``signoff`` figures of r12, whose own limit on the
+The means and the port register spread are the ``signoff`` figures of r17, whose own limit on the
 spread is 47.05 ps (5% of the period). The latest arrival and the skew come from the ``make handoff``
 sessions, midway between early and late as the mean is, with the SRAM clock pins counted for the
-latest arrival. ``make check-clock`` reads the same tree at SS at nominal delay and gives 377.0 ps
-and 126.7 ps, against the specification's 350 ps and 80 ps, which the block therefore misses. It puts
-the ``chain_in_*`` registers within 21.3 ps and the ``chain_out_*`` registers within 24.6 ps of its
+latest arrival. ``make check-clock`` reads the same tree at SS at nominal delay and gives an insertion
+of 331.1 ps and a skew of 62.1 ps, within the specification's 350 ps and 80 ps. It puts the
+``chain_in_*`` registers within 17.2 ps and the ``chain_out_*`` registers within 18.6 ps of its
 mean.
 
 A neighbour sees the chain through the port registers only, and those lie within the spread above
@@ -296,7 +296,7 @@ In ``shift`` (``scan_en`` and ``test_mode`` high, both clocks at 10 ns) every fl
 every clock gate is open. The kit's scan flip-flop has only an inverted output, so every stage inverts
 the shifted data, and a chain of odd length returns its input inverted.
 
-.. list-table:: Scan chains (r12)
+.. list-table:: Scan chains (r17)
    :header-rows: 1
 
    * - Chain
@@ -317,7 +317,7 @@ the shifted data, and a chain of odd length returns its input inverted.
      - ``scan_in`` inverted
 
 No chain crosses a clock domain. ``make check-scan`` simulates a shift through every chain of the
-routed netlist.
+routed netlist; in r17 it passed on all nine chains and 7,852 flip-flops.
 
 Constraints
 -----------
@@ -334,9 +334,10 @@ on inputs and outputs alike (an output delay subtracts it). The corner is chosen
 when neither names SS, TT or FF. The tree is the same in both modes, so ``bfw_shift.sdc`` takes the
 arrival measured under ``func``.
 
-At SS in ``func``, the worst setup and hold slack of every port of the routed block agreed within
+On r12's routed block, at SS in ``func``, the worst setup and hold slack of every port agreed within
 0.05 ps between the handed-off file and the block's own, and both gave -8.95 ps of setup and +33.4 ps
-of hold overall. TT, FF and ``shift`` were not compared in this way.
+of hold overall. TT, FF and ``shift`` were not compared in this way, and the comparison was not
+repeated on r17.
 
 ``make handoff-check`` reads each file at each corner in ``sta`` against ``bfw.v`` and fails on any
 message, and ``make handoff-check-misses`` shows that a netlist without ``wt_ready`` fails it. Note

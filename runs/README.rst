@@ -8,7 +8,8 @@ FF with ideal clocks, which means little before the tree. Cells and area are fro
 SRAM views with their 10% derate, so timing through the SRAMs is an estimate.
 
 ``signoff.csv`` is written by ``signoff run --record``: the main figures of the last recorded run of
-each level (run r12), which the check ``record`` compares later runs against.
+each level, which the check ``record`` compares later runs against: r17's since the release (renewed
+with ``--record --only`` after the run), r12's before it.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +184,19 @@ each level (run r12), which the check ``record`` compares later runs against.
      - -2.5 after the tree, -59.2 at global routing (its own estimate), -108.4 routed (SS, extracted)
      - -0.005 ns after the tree, -1.256 ns routed (51 endpoints)
      - +2.3 after the tree, -16.5 routed (FF)
+     - 0
+     - 0
+     - 75,679
+     - 16,665
+   * - `r17 <r17_release.rst>`_
+     - 8e6948b
+     - release run of commit a40629d from a clean clone: a clock gate copy per leaf cluster, SRAM clock
+       buffers; routed (0 violations), one ECO round of every net (0 violations), hand-off, pair from
+       the hand-off files, `signoff` on both levels and the own checks
+     - +0.4 after the tree, -42.4 at global routing (its own estimate), -111.6 routed before the ECO,
+       -26.9 after it (SS, extracted)
+     - -0.118 ns after the ECO (10 endpoints)
+     - +10.0 after the tree, -11.1 after the ECO (FF)
      - 0
      - 0
      - 75,679

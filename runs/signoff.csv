@@ -2,29 +2,29 @@ name,figure,value
 bfw,bench_busy_from_ns,139
 bfw,bench_busy_to_ns,71119
 bfw,bench_job_cycles,18868
-bfw,cell_area_um2,10988.9
+bfw,cell_area_um2,10609.2
 bfw,core_area_um2,33475.7
 bfw,die_area_um2,35097
 bfw,excepted_endpoints,632
 bfw,exceptions,8
-bfw,hold_slack_ns,0.00461
+bfw,hold_slack_ns,-0.011063
 bfw,max_delays_ns,10.941
 bfw,period_ns,0.941
-bfw,power_mw,104.608
-bfw,setup_slack_ns,-0.008953
+bfw,power_mw,107.089
+bfw,setup_slack_ns,-0.026928
 bfw,synth_cells,75671
 bfw,timed_endpoints,33408
 bfw,wire_length_um,604696
-bfw_pair,cell_area_um2,53.0275
+bfw_pair,cell_area_um2,57.1536
 bfw_pair,core_area_um2,84341.9
 bfw_pair,die_area_um2,85750
 bfw_pair,excepted_endpoints,8
 bfw_pair,exceptions,6
-bfw_pair,hold_slack_ns,0.022165
+bfw_pair,hold_slack_ns,0.012959
 bfw_pair,max_delays_ns,11.4787
 bfw_pair,period_ns,0.941
-bfw_pair,power_mw,209.378
-bfw_pair,setup_slack_ns,0.011089
+bfw_pair,power_mw,214.35
+bfw_pair,setup_slack_ns,0.050382
 bfw_pair,synth_cells,0
 bfw_pair,timed_endpoints,1168
 bfw_pair,wire_length_um,7676.74

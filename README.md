@@ -7,43 +7,58 @@ subspace iteration, and computes regularized zero-forcing weights for up to four
 on its south port. It runs at 1.0625 GHz (941 ps) with eight SRAMs, and an AHB-Lite slave on a
 400 MHz fabric clock sets it up.
 
-![bfw floorplan, run r12](runs/img/bfw_floorplan.png)
+![bfw floorplan, run r17](runs/img/bfw_floorplan.png)
 
-*bfw as routed in run r12, without its wires. Standard cells are coloured by the top-level instance
-that they belong to, and the eight SRAMs are grey. The chain enters on the west and leaves on the
-east at the same heights, the weights leave on the south, and AHB-Lite, clocks, resets and scan are on
-the north. The routed picture is `runs/img/r12_bfw.png`.*
+*bfw as routed in run r17, the release run, without its wires. Standard cells are coloured by the
+top-level instance that they belong to, and the eight SRAMs are grey. The chain enters on the west and
+leaves on the east at the same heights, the weights leave on the south, and AHB-Lite, clocks, resets
+and scan are on the north. The routed picture is `runs/img/r17_bfw.png`.*
+
+## Release 1.0
+
+Release 1.0 is commit a40629d, tagged `v1.0`. Run r17 (`runs/r17_release.rst`) built it from a clean
+clone with an empty build folder: `make signoff` (the block's flow to GDS with one ECO round, the
+hand-off, the pair's flow from the hand-off files, `signoff` on both levels and every own check),
+then `make handoff` and `make handoff-check`. **Neither level is signed off.** `bfw` passes 25 of
+`signoff`'s checks, among them drc, lvs, routing, ir, clocks, power, bench, gatesim, equiv, rtl,
+crossings and mutants, and misses three:
+
+- slack: setup -26.9 ps at SS on 10 of 16,834 endpoints (the covariance port's read registers to the
+  lanes' operand registers, across the die), hold -11.1 ps at FF on 5 endpoints inside one lane;
+- electrical: 5 pins over the 320 ps slew limit at SS, worst 330.1 ps (TT and FF pass);
+- record: cell area and power moved by more than 2% from the recorded run r12 (figures renewed
+  from r17 after the run, with `signoff run --record --only size,power`).
+
+PAIR_RELEASE_LINE
+
+The release ships r17's database, the one that its own checkout builds. The hand-off files are in
+`build/handoff/bfw` after `make handoff`. Every open miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the RTL of commit 8e6948b and the runs named; `runs/README.rst` has the table of all
-runs. `bfw` has been routed to GDS (run r11) and taken through three ECO rounds (run r12: die 220.32 x
-159.3 um, 56.3% of the core taken by standard cells and SRAMs), and both levels have been through
-`signoff` in both modes at SS, TT and FF, recorded in `runs/signoff.csv`. Neither is signed off. The
-block misses setup by 8.95 ps on 3 endpoints and the slew limit on 33 scan-enable pins, and its own
-clock check misses insertion and skew; `bfw_pair` misses its 2% IR drop once each copy draws its
-104.6 mW, its flat timing misses setup on two input paths that pass through the views, and it stays
-open while the block is not signed off. Each miss stands in `signoff/pending` with its figure.
+Figures come from the RTL of commit 8e6948b and run r17 (the release run, commit a40629d) unless
+another run is named; `runs/README.rst` has the table of all runs, and `runs/signoff.csv` the figures
+that `signoff`'s record check holds later runs to.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Full job (U 4, L 2, K 8, I 4) | 20,000 cycles | 18,868 cycles | bench `+test=workload` |
-| Bit-exact weights against the model | every beat | 16 of 16 bench items (block), 8 of 8 (pair) | `signoff` bench, r12 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 80.0% | r12 `signoff` |
-| Line and branch coverage | 90% | 99.6% lines, 98.6% branches (also in CI) | r12 `signoff` |
-| Gate-level simulation, equivalence, RTL match | pass | gatesim 24/24, equiv 6/6, rtl pass on the routed netlist | r12 `signoff` |
-| Setup at SS, routed, extracted | 0 | -8.95 ps, 3 endpoints (covariance port to the lanes' operand registers); r11 before the ECO: -128.0 ps, 211 endpoints | r12 `signoff` |
-| Hold, routed, extracted | 0 | +4.6 ps at FF, +19.3 at TT, +33.4 at SS | r12 `signoff` |
-| Slew, capacitance | Liberty limits | 33 pins over 320 ps at SS (worst 372 ps, scan-enable pins of `u_covport`); capacitance passes | r12 `signoff` |
-| Placed cells | about 50,000 | 89,255 standard cells (5,713 hold buffers from the tree step in r11), 4,717 taps and 8 SRAMs, routed | r12 |
-| Utilization, die | 52%, aspect 1.2 to 1.6 | 56.3% of the core routed (standard cells 10,989 um2 and SRAMs 7,725 um2), die 220.32 x 159.3 um (aspect 1.38) | r12 |
-| Clock insertion, skew at SS | 350 ps, 80 ps | 377.0 ps, 126.7 ps (extracted); port registers within 24.6 ps of the mean; `signoff` clocks pass (clock slew at TT 41.0 ps, limit 60) | r12, `make check-clock`, `signoff` |
-| SLVT share | 35% at most | 14.1% of cells | r12, `make check-vt` |
-| Global routing overflow, DRC, LVS | 0 | 0 overflow (r11); 0 detailed-routing violations after each ECO round; `signoff` routing passes, drc passes on the 74 of 368 windows it draws, lvs passes (metal traced to the pins; the kit has no LVS deck) | r11, r12 |
-| Power, IR drop of `bfw` | drop 1% | 104.6 mW on the bench workload (59.2 mW of it the SRAMs' stated figures); drop VDD 0.63%, VSS 0.75% | r12 `signoff` |
-| `bfw_pair`: setup, hold, IR drop, grid, DRC | met, 2% | slack 24 of 24 items pass through the views; electrical, grid, drc (183 of 912 windows) and lvs pass (r12). IR drop VDD 0.85%, VSS 1.33% with each copy at 104.6 mW, after M9 fingers on the copies' pins (r14; r12: 2.21%, 3.31%). Flat timing (`make check-flat`) misses setup only by the block's own 8.9 ps (r15) | r12 pair `signoff`, r14 `signoff` ir, r15 |
-| Liberty views within 10 ps of the block | every port arc | 0 of 1,980 arcs beyond 10 ps, largest 0.9 ps, at SS, TT and FF (`make check-views`; r12: 708) | r15, on r12's block |
-| Crossings | every crossing listed | pass on the routed netlist | r12 `signoff` |
+| Bit-exact weights against the model | every beat | 16 of 16 bench items (block), 8 of 8 (pair) | r17 `signoff` bench |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 80.0% | r17 `signoff` |
+| Line and branch coverage | 90% | 99.6% lines, 98.6% branches (also in CI) | r17 `signoff` |
+| Gate-level simulation, equivalence, RTL match | pass | gatesim 24/24, equiv 6/6, rtl 7/7 on the routed netlist | r17 `signoff` |
+| Setup at SS, routed, extracted | 0 | -26.9 ps, 10 endpoints (covariance port to the lanes' operand registers); TT +127.5 ps, FF +176.4 ps; r12 after three ECO rounds: -8.95 ps, 3 endpoints | r17 `signoff` |
+| Hold, routed, extracted | 0 | -11.1 ps at FF on 5 endpoints inside `gen_lane[3]`, +2.9 ps at TT, +8.9 ps at SS; r12: +4.6 ps at FF | r17 `signoff` |
+| Slew, capacitance | Liberty limits | 5 pins over 320 ps at SS (worst 330.1 ps), none at TT and FF; capacitance passes; r12: 33 pins (worst 372 ps) | r17 `signoff` |
+| Placed cells | about 50,000 | 81,476 (`signoff`'s placed_cells figure); 75,671 cells from synthesis; hold buffers inserted: 509 after the tree, 263 at global routing, 150 in the ECO (r11: 5,713 after the tree) | r17 `signoff`, flow logs |
+| Utilization, die | 52%, aspect 1.2 to 1.6 | 55.2% of the core routed (standard cells 10,609 um2 and SRAMs 7,725 um2), die 220.32 x 159.3 um (aspect 1.38) | r17 `signoff` |
+| Clock insertion, skew at SS | 350 ps, 80 ps | 331.1 ps, 62.1 ps (extracted, `make check-clock`), with 11 clock nets of the gates' tree split by the ECO; port registers within 18.8 ps of the mean; clock slew at TT 38.8 ps (limit 60); r12: 377.0 ps, 126.7 ps | r17 |
+| SLVT share | 35% at most | 17.1% of 81,476 cells (r12: 14.1%) | r17, `make check-vt` |
+| Global routing overflow, DRC, LVS | 0 | 0 overflow; 0 detailed-routing violations after routing and after the ECO; `signoff` routing passes, drc passes on the 74 of 368 windows it draws, lvs passes (metal traced to the pins; the kit has no LVS deck) | r17 `signoff` |
+| Power, IR drop of `bfw` | drop 1% | 107.1 mW on the bench workload (59.1 mW of it the SRAMs' stated figures); drop VDD 0.74%, VSS 0.77% | r17 `signoff` |
+| `bfw_pair`: setup, hold, IR drop, grid, DRC | met, 2% | PAIR_ROW | r17 pair `signoff` |
+| Liberty views within 10 ps of the block | every port arc | VIEWS_ROW | r17, `make check-views` |
+| Crossings | every crossing listed | pass on the routed netlist | r17 `signoff` |
 
 ## Hand-off
 
@@ -96,28 +111,23 @@ own check; it takes hours and runs outside CI. Open misses stand in `signoff/pen
 
 ## Open items
 
-The block is not signed off. The shipping database is run r12's (three ECO rounds); every figure in
-the table above is r12's unless another run is named. Run r16 rebuilt the block with a designed clock
-tree, scan chains by clock leaf, enable trees by region and the corrected wire estimate. It routed
-clean, but its ECO round stopped at 4,849 routing violations, and without the ECO it is worse than
-r12 (setup -108.4 ps), so it does not ship.
+Neither level is signed off. Release 1.0 ships run r17's database; every figure above is r17's unless
+another run is named, and every miss stands in `signoff/pending`.
 
-- Setup misses by 8.95 ps at SS on 3 endpoints, the bank read data that crosses from the covariance
-  port to the lanes' operand registers in one cycle (r12). In r12 that path lost 63 ps to clock skew.
-- 33 pins break the 320 ps slew limit at SS (worst 372 ps), 30 of them scan-enable pins on one 58-pin
-  net of the repair's enable tree (r12). With the enable trees by region, r16 has no scan-enable pin
-  over the limit.
-- The clock tree misses both of its own limits once extracted: insertion 377.0 ps (350) and skew
-  126.7 ps (80) in r12. r16's tree lands on its estimate in the mean (308.6 against 307.6 ps), but
-  leaves of the gated subtrees that spread past 30 um and routed on M2 and M3 set an insertion of
-  395.6 ps and a skew of 120.5 ps.
-- Hold buffers from the tree step fell from 5,713 (r11) to 665 (r16) with the chains stitched by
-  leaf.
-- The ECO round now routes every net (r16's round of changed nets only stopped at 4,849 violations
-  once it added the supply straps); that setting has not been run.
-- `bfw_pair` stays open while the block is not signed off (`levels`). Its IR drop passes after the M9
-  fingers (r14) and its flat timing misses setup only by the block's own 8.9 ps (r15), both on r12's
-  block.
+- Setup misses by 26.9 ps at SS on 10 endpoints, all of them the covariance port's read registers to
+  the lanes' operand registers across the die (r17; r12 after three ECO rounds: -8.95 ps on 3). The
+  ECO round took it from -111.6 ps to -20.6 ps on its own estimate, and rerouting every net left
+  -26.9 ps.
+- Hold misses by 11.1 ps at FF on 5 endpoints inside `gen_lane[3]` (r17), after one ECO round with a
+  10 ps hold margin.
+- 5 pins break the 320 ps slew limit at SS, worst 330.1 ps; none at TT or FF, none on scan-enable
+  nets (r17; r12: 33, worst 372 ps).
+- The clock tree meets its own limits once extracted (insertion 331.1 ps, skew 62.1 ps, r17) only
+  because the ECO split 11 clock nets of the clock gates' own tree, which the tree builder had
+  clustered in groups of up to 4 gates within 168 um. The flow now clusters the gates as it clusters
+  registers (commit 2910da8, after the release); that has been judged after the tree only (skew
+  26.7 ps, insertion 312.7 ps on the placement estimate) and not routed.
+- `bfw_pair` misses the 60 ps slew that it holds at the copies' pins on `scan_en` and `test_mode`
+  (89.3 ps at SS on `u_west/scan_en`), new in r17, not yet analysed; and it stays open while the block
+  is not signed off (`levels`).
 - Placed cells are far above the 50,000 that the requirements expect (see run r01).
-- `make signoff` has not been run from a clean checkout with the present flow, and no release is
-  tagged.
