@@ -87,7 +87,8 @@ First review
      - ``signoff`` ir at both levels. Run r12: the block passes (VDD 0.63%, VSS 0.75%), the pair fails
        with each copy at its 104.6 mW (VDD 2.21%, VSS 3.31%), because vertical M9 straps left the
        copies' current to their thin M8 pins. Run r14, with M9 fingers on the copies' pins: VDD 0.85%,
-       VSS 1.33% on r12's block
+       VSS 1.33% on r12's block; run r17 (the release, pair built from the hand-off files): the block
+       VDD 0.74%, VSS 0.77%, the pair VDD 0.87%, VSS 1.36%, both passing
    * - R11
      - The cycle budget left out the Q column reloads and part of the substitution.
      - low
@@ -102,7 +103,9 @@ First review
        Run r12's flat timing (``make check-flat``) missed setup by 97.8 ps from ``rst_n`` and 33.2 ps
        from ``west_wt_ready``: the budgets left nothing for the pair's own buffers and wire, and the
        flat check counted a copy's own wire twice. Run r15 keeps 40, 50 and 150 ps for the pair's own
-       paths; flat, those two paths then pass by 222.9 and 41.5 ps on r12's block
+       paths; flat, those two paths then pass by 222.9 and 41.5 ps on r12's block. In run r17 the pair
+       passes every port path flat and through the views (``signoff`` slack 24 of 24; setup +50.4 ps
+       from ``rst_n``), and ``make check-flat`` misses only on the block's own internal paths
 
 Second review
 -------------

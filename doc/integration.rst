@@ -51,7 +51,8 @@ LEF, the Liberty models and the GDS from ``build/handoff/bfw``.
 
 ``make handoff-check`` loads each SDC against ``bfw.v`` at every corner, runs the chain pin match on
 ``bfw.lef`` and compares the Liberty models with the block (``check-pins`` and ``check-views``). In
-r12 the model check fails (see Open items).
+r17 both pass on the hand-off files: 0 of 1,980 port arcs differ by more than 10 ps at SS, TT and FF
+(largest 0.9 ps).
 
 Placement in the row
 --------------------
@@ -62,7 +63,7 @@ Placement in the row
    * - Item
      - Value
    * - outline
-     - 220.32 x 159.3 um, core 216.0 x 154.98 um (r12)
+     - 220.32 x 159.3 um, core 216.0 x 154.98 um (r17)
    * - orientation
      - R0 for every instance
    * - channel between instances
@@ -243,9 +244,9 @@ Between two instances the chain link has one clock period less the 28 ps of setu
 block keeps 301 ps inside on each side (941 - 612 - 28), so the top has 311 ps at SS for the wire
 across the channel plus any lateness of the west instance's clock against the east one's. For hold,
 the block closes both sides against a minimum delay of 0, so the east instance's clock may arrive
-later than the west one's by no more than the channel wire's own delay. In r12, ``bfw_pair`` meets
-setup on the link by 566.1 ps at SS and hold by 65.4 ps at FF, timed flat (``make check-flat``), with
-the two copies' ``clk`` arriving within 1 ps of each other.
+later than the west one's by no more than the channel wire's own delay. In r17, ``bfw_pair`` meets
+setup on the link by 546.7 ps at SS and hold by 46.9 ps at FF, timed flat (``make check-flat``;
+570.8 ps and 54.9 ps through the views).
 
 The weight buffer must take ``wt_*`` no earlier than the block's mean clock arrival and have
 ``wt_ready`` at the pin 425 ps after it. The AHB-Lite master has the same rule on ``hclk`` with
@@ -357,11 +358,8 @@ power, and therefore the power and the static drop above, at both levels.
 Open items
 ----------
 
-- The block misses setup by 8.95 ps at SS on three internal paths and the slew limit on 33
-  scan-enable pins, and its clock tree misses 350 ps and 80 ps (all r12). None of them is at a port.
-- The Liberty models carry one clock-to-output delay per arc, the longest, so their output hold is
-  optimistic by up to 105.1 ps (``make check-views``, r12). Until that is fixed, check hold on the
-  chain link flat, with ``bfw.v`` and ``bfw.spef``, as ``make check-flat`` does for the pair.
-- Flat timing of ``bfw_pair`` misses setup by 97.8 ps from ``rst_n`` to a copy's reset synchronizer
-  and by 33.2 ps from ``west_wt_ready``, paths that pass through the models (r12).
-- ``bfw_pair`` misses its 2% static drop (see Power).
+- The block misses setup by 26.9 ps at SS on 10 internal paths (the covariance port to the lanes'
+  operand registers), hold by 11.1 ps at FF on 5 internal paths in one lane, and the 320 ps slew limit
+  at SS on 5 pins (all r17). None of them is at a port.
+- ``bfw_pair`` misses the 60 ps slew that it holds at the copies' pins on ``scan_en`` and
+  ``test_mode`` (89.3 ps at SS): the pair's repair did not hold it, so a top must check those pins' slew itself.

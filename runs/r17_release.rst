@@ -193,3 +193,50 @@ Passed among others: slack 24/24 through the views (setup +50.4 ps at SS, hold +
 214.3 mW. The electrical miss is new: r12's pair passed it. The pair's flow SDC holds a 60 ps maximum
 transition and its repair put a BUFx6f on ``u_west/scan_en``'s net, which extraction still reads over
 the limit; it has not been analysed yet.
+
+Own checks
+----------
+
+``make signoff`` then ran every own check on the final database and the hand-off files, each with its
+``-misses`` target:
+
+::
+
+    check-model:      PASS (model self-test and case check)
+    check-floorplan:  check_floorplan: PASS (0 misses), floorplan and placed database
+    check-reset-x:    reset-x: PASS: control outputs known on 466 clk cycles after release
+    check-vt:         check-vt: PASS: SLVT on 17.1% of cells, limit 35%
+    check-clock:      check-clock: PASS (insertion 331.1 ps, skew 62.1 ps; above)
+    check-scan:       check-scan: PASS: 9 chains, 7852 flops, 11 loads each
+    pair-checks:      pin-match: PASS (72 pairs on M4, y 98.544 to 125.832 um, on the hand-off LEF)
+                      compare-views: PASS (660 arcs a corner at SS, TT and FF, largest difference 0.9 ps)
+                      flat-timing: FAIL: flat timing misses setup at SS, worst -26.9 ps; hold at FF, worst -11.1 ps
+
+``check-flat`` fails only on the block's own paths inside a copy (the ``bfw:slack`` misses). Across the
+chain link the pair meets setup by 546.7 ps at SS flat (570.8 ps through the views) and hold by 46.9 ps
+at FF flat (54.9 ps through the views).
+
+Result line by line
+-------------------
+
+::
+
+    start 2026-12-21 02:47:11
+    make signoff rc 2          (5:01:38 wall, 31.0 GB peak; fails at the end because signoff fails at
+                                both levels and pair-checks fails on check-flat; every other own check
+                                and every -misses target passed)
+    make handoff rc 0          (7 s: every file up to date from make signoff)
+    make handoff-check rc 0    (4 min: both SDCs load at SS, TT and FF, 2 clocks, 140 inputs and 193
+                                outputs each; pin-match PASS; compare-views PASS)
+    end 2026-12-21 07:52:53
+
+Against the README's targets: full job 18,868 cycles (limit 20,000), bench, mutants, coverage,
+gatesim, equivalence and RTL match pass; setup -26.9 ps and hold -11.1 ps (limit 0) miss; slew misses on
+5 pins at SS; clock tree 331.1 ps and 62.1 ps (limits 350 and 80) met, with 11 clock nets split by the
+ECO; SLVT 17.1% (limit 35%); DRC, LVS and routing pass; power 107.1 mW, drop 0.74% and 0.77% (limit
+1%); the pair's drop 0.87% and 1.36% (limit 2%), its slack through the views passes, its electrical
+fails; the views hold within 0.9 ps of the block (limit 10 ps); die 35,097 um2 (goal 35,100).
+
+Not done in this run: the record check could only be renewed after the run (above), so ``make
+signoff`` on this commit cannot show SIGNOFF PASS even where every other check passes; the gate
+copies' clustering fix came after the release commit and has not been routed.

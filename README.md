@@ -29,7 +29,12 @@ crossings and mutants, and misses three:
 - record: cell area and power moved by more than 2% from the recorded run r12 (figures renewed
   from r17 after the run, with `signoff run --record --only size,power`).
 
-PAIR_RELEASE_LINE
+`bfw_pair`, built from the hand-off files, passes 25 checks (slack through the views, ir, drc, lvs
+among them), stays open on `levels` while the block is not signed off, and fails `electrical`: the
+copies' `scan_en` and `test_mode` pins see up to 89.3 ps of slew at SS against the 60 ps that the pair
+holds at the copies' pins; `record` failed too, on figures that moved from r12's pair, and was
+renewed after the run. The views check, the chain pin match and the scan flush pass; flat timing of
+the pair misses only by the block's own paths.
 
 The release ships r17's database, the one that its own checkout builds. The hand-off files are in
 `build/handoff/bfw` after `make handoff`. Every open miss stands in `signoff/pending` with its figure.
@@ -56,8 +61,8 @@ that `signoff`'s record check holds later runs to.
 | SLVT share | 35% at most | 17.1% of 81,476 cells (r12: 14.1%) | r17, `make check-vt` |
 | Global routing overflow, DRC, LVS | 0 | 0 overflow; 0 detailed-routing violations after routing and after the ECO; `signoff` routing passes, drc passes on the 74 of 368 windows it draws, lvs passes (metal traced to the pins; the kit has no LVS deck) | r17 `signoff` |
 | Power, IR drop of `bfw` | drop 1% | 107.1 mW on the bench workload (59.1 mW of it the SRAMs' stated figures); drop VDD 0.74%, VSS 0.77% | r17 `signoff` |
-| `bfw_pair`: setup, hold, IR drop, grid, DRC | met, 2% | PAIR_ROW | r17 pair `signoff` |
-| Liberty views within 10 ps of the block | every port arc | VIEWS_ROW | r17, `make check-views` |
+| `bfw_pair`: setup, hold, IR drop, grid, DRC | met, 2% | slack 24 of 24 items pass through the views (setup +50.4 ps at SS, hold +13.0 ps at FF); ir VDD 0.87%, VSS 1.36%; grid, routing, drc and lvs pass; electrical fails: 89.3 ps of slew at SS on `u_west/scan_en` against the 60 ps held at the copies' pins. Flat timing (`make check-flat`) misses only by the block's own -26.9 ps (setup, SS) and -11.1 ps (hold, FF); the chain link meets setup by 546.7 ps and hold by 46.9 ps flat | r17 pair `signoff` |
+| Liberty views within 10 ps of the block | every port arc | 0 of 1,980 arcs (660 at each of SS, TT and FF) beyond 10 ps, largest 0.9 ps (`make check-views` on the hand-off files); chain pin match passes | r17, `make check-views` |
 | Crossings | every crossing listed | pass on the routed netlist | r17 `signoff` |
 
 ## Hand-off
@@ -107,7 +112,9 @@ the SRAMs and routing of every net again; `final` finishes from it, or from deta
 `make checks` and `make pair-checks` (reset X, scan shift, SLVT share, clock tree, Liberty views
 against the block, chain pin match, flat timing of the pair), each with a `-misses` target that must
 fail on a bad input. `make signoff` rebuilds both levels to GDS, runs `signoff` on both and every
-own check; it takes hours and runs outside CI. Open misses stand in `signoff/pending`.
+own check; it runs outside CI. `make signoff` writes the hand-off (`make handoff`) before it builds the
+pair, so the pair is built from the handed-off files. From a clean clone it took 5 h 02 min on 12
+threads (run r17). Open misses stand in `signoff/pending`.
 
 ## Open items
 
