@@ -170,6 +170,11 @@ committed, so that the next run is held to r17.
 Sign-off of the pair
 --------------------
 
+.. image:: img/r17_pair.png
+   :width: 700
+
+*r17's pair, built from the hand-off folder (GDS, drawn by scripts/gds_picture.py).*
+
 ``signoff run signoff/bfw_pair.toml -j 12`` on the pair built from ``build/handoff/bfw`` (18 minutes,
 drc most of it):
 
