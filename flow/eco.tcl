@@ -1,8 +1,9 @@
 # Timing ECO on the routed block, after flow/eco_prep.tcl: repair slew and capacitance, then setup and
 # hold, with the extracted parasitics of flow/eco_extract.tcl (less the nets that the first part
-# changed), then route the changed nets again (every net with ECO_REROUTE=all). Reads 5_4_eco_prep.odb and
-# writes 5_4_eco.odb; 5_route.odb is left as detailed routing wrote it, so the stage can be redone from
-# it. Timing after the ECO is read in the final report, which extracts the new wires.
+# changed), then legalize the new and resized cells. Reads 5_4_eco_prep.odb and writes 5_4_eco_legal.odb
+# with the names of the changed nets (5_4_eco_touched.txt), which flow/eco_route.tcl routes again;
+# 5_route.odb is left as detailed routing wrote it, so the stage can be redone from it. Timing after the
+# ECO is read in the final report, which extracts the new wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_prep.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -144,11 +145,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose cells moved, changed or were added lose their wires and get new guides from global
-# routing; every other net keeps its wires and guide. With ECO_REROUTE=all every signal wire is
-# destroyed and detailed routing starts again from the guides (the first round of r12, after the
-# partial reroute had stopped twice in r11 on DRT-1231, a pin of an untouched net without an access
-# point). If the partial reroute stops, every wire is destroyed and detailed routing runs again.
+# Nets whose cells moved, changed or were added lose their wires in flow/eco_route.tcl, which routes
+# them in a session of its own from the database written here.
 set handle [open $results/5_4_eco_changed.txt]
 set prepared [dict create]
 foreach name [split [string trim [read $handle]] "\n"] {
@@ -162,63 +160,8 @@ foreach net [$block getNets] {
   if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net] && ![dict exists $prepared $name]} continue
   lappend touched $name
 }
-proc destroy_wires {block names} {
-  set destroyed 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  return $destroyed
-}
-proc all_signal_nets {block} {
-  set names {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      lappend names [$net getName]
-    }
-  }
-  return $names
-}
-set reroute [expr {[env_var_exists_and_non_empty ECO_REROUTE] ? $::env(ECO_REROUTE) : "changed"}]
-if {$reroute eq "all"} {
-  set destroyed [destroy_wires $block [all_signal_nets $block]]
-} else {
-  set destroyed [destroy_wires $block $touched]
-}
-puts "eco: [llength $touched] nets changed, wires of $destroyed nets destroyed ($reroute)"
-# (set_nets_to_route looks the names up in STA, which missed the 228 escaped names of r12's first
-# attempt, so the database's nets are handed over directly.)
-foreach name $touched {
-  grt::add_net_to_route [$block findNet $name]
-}
-global_route
-
-set route_args [list -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {$reroute eq "all"} {
-    error $message
-  }
-  puts "eco: detailed routing of the changed nets stopped ($message); every wire is destroyed and routed again"
-  set reroute all
-  puts "eco: wires of [destroy_wires $block [all_signal_nets $block]] more nets destroyed"
-  detailed_route {*}$route_args
-}
-if {![design_is_routed]} {
-  error "eco: nets left unrouted after detailed routing"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $results/5_4_eco.odb
-file copy -force $results/5_route.sdc $results/5_4_eco.sdc
-puts "eco: written $results/5_4_eco.odb ([llength $touched] nets changed, rerouted: $reroute)"
+set handle [open $results/5_4_eco_touched.txt w]
+puts $handle [join $touched "\n"]
+close $handle
+orfs_write_db $results/5_4_eco_legal.odb
+puts "eco: written $results/5_4_eco_legal.odb, [llength $touched] nets changed"

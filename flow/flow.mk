@@ -9,6 +9,7 @@ FLOW_PYTHON ?= python3
 BFW_BUILD ?= $(FLOW_ROOT)/build/flow/bfw
 
 FLOW_RESULTS = $(BFW_BUILD)/results/asap7/bfw/base
+FLOW_LOGS = $(BFW_BUILD)/logs/asap7/bfw/base
 FLOW_STAMPS = $(BFW_BUILD)/stamps
 FLOW_FLOORPLAN = $(BFW_BUILD)/floorplan
 FLOW_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -41,7 +42,7 @@ FLOORPLAN_SETUP_MARGIN ?= -2000
 
 FLOW_SELF = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: synth floorplan place place-detail cts route eco final flow-cts-steps flow-eco-steps flow-eco-round flow-eco-repair flow-final-steps signoff-early \
+.PHONY: synth floorplan place place-detail cts route eco final flow-cts-steps flow-eco-steps flow-eco-round flow-eco-repair flow-eco-route flow-final-steps signoff-early \
         check-floorplan check-floorplan-misses flow-ci \
         flow-synth-steps flow-floorplan-steps flow-place-steps
 
@@ -105,8 +106,8 @@ route: cts
 	  --outputs $(FLOW_RESULTS)/5_route.odb -- $(ORFS) do-route
 
 # ECO on the routed block: extraction in a session of its own (flow/eco_extract.tcl), then clock leaf
-# splits, port buffers, repair and routing of the changed nets (flow/eco.tcl)
-ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_prep.tcl spef_drop.py eco.tcl)
+# splits, port buffers and repair (flow/eco.tcl), routing of the changed nets (flow/eco_route.tcl)
+ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco_prep.tcl spef_drop.py eco.tcl eco_route.tcl)
 
 eco: route
 	$(STAMP) $(FLOW_STAMPS)/eco --inputs $(FLOW_STAMPS)/route $(ECO_SCRIPTS) --text '$(ECO_ROUNDS)' 'ECO_SPLIT_CLOCK=$(ECO_SPLIT_CLOCK)' \
@@ -139,6 +140,25 @@ flow-eco-repair:
 	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/spef_drop.py $(FLOW_RESULTS)/5_4_eco_before.spef $(FLOW_RESULTS)/5_4_eco_changed.txt \
 	  $(FLOW_RESULTS)/5_4_eco_prep.spef
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_REROUTE=$(ECO_REROUTE) $(FLOW_SELF) flow-eco-route
+
+# Routing of the ECO, each attempt in a session of its own from 5_4_eco_legal.odb: the changed nets; if
+# detailed routing stopped on DRT-1231, those and every net of the cells it named; then, if that failed
+# too, every signal net. Each attempt has its own log; the flow says which one wrote 5_4_eco.odb.
+ECO_ROUTE = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl
+flow-eco-route:
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_LOGS)/5_4_eco_route_pins.log $(FLOW_LOGS)/5_4_eco_route_all.log
+	if [ "$(ECO_REROUTE)" = all ]; then \
+	  ECO_REROUTE=all $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_all; \
+	elif ECO_REROUTE=$(ECO_REROUTE) $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route; then \
+	  echo "eco: routed by 5_4_eco_route ($(ECO_REROUTE))"; \
+	elif grep -q 'DRT-1231' $(FLOW_LOGS)/5_4_eco_route.log && \
+	     ECO_REROUTE=pins ECO_FAILED_LOG=$(FLOW_LOGS)/5_4_eco_route.log $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_pins; then \
+	  echo "eco: routed by 5_4_eco_route_pins (the first attempt failed, see 5_4_eco_route.log)"; \
+	else \
+	  echo "eco: routing every signal net again (the changed nets' routing failed)"; \
+	  ECO_REROUTE=all $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_all; \
+	fi
 
 # Finishing starts from the ECO's database, or with FLOW_ECO=0 from detailed routing's. Without density
 # fill the flow's 6_1_fill step is a copy of its input, so the copy is made here.
