@@ -238,3 +238,15 @@ with ``--record --only`` after the run), r12's before it.
      - 0 before the ECO, 2,161 after it
      - 75,679
      - 16,665
+   * - `r22 <r22_early_read_clock.rst>`_
+     - 8e6948b
+     - trial of the tree step on r19's placement (not routed): the covariance read registers' gate
+       copies on taps of their own, aimed 40 ps early; tree 358.7 ps insertion and 94.8 ps skew on
+       global routing (check-clock-grt fails); not taken into the flow
+     - -16.4 at global routing
+     - not recorded
+     - +10.0 at global routing (FF), 249 hold buffers at the tree
+     - 0
+     - not routed
+     - 75,679
+     - 16,665
