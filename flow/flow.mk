@@ -144,20 +144,22 @@ flow-eco-repair:
 
 # Routing of the ECO, each attempt in a session of its own from 5_4_eco_legal.odb: the changed nets; if
 # detailed routing stopped on DRT-1231, those and every net of the cells it named; then, if that failed
-# too, every signal net. Each attempt has its own log; the flow says which one wrote 5_4_eco.odb.
+# too, every signal net. Each attempt has its own log. The mode goes on the ORFS command line: the round's
+# ECO_REROUTE reaches every sub-make in MAKEFLAGS and overrides the environment (in r21 the second
+# attempt so ran as a copy of the first).
 ECO_ROUTE = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl
 flow-eco-route:
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_LOGS)/5_4_eco_route_pins.log $(FLOW_LOGS)/5_4_eco_route_all.log
 	if [ "$(ECO_REROUTE)" = all ]; then \
-	  ECO_REROUTE=all $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_all; \
-	elif ECO_REROUTE=$(ECO_REROUTE) $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route; then \
+	  $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_all ECO_REROUTE=all; \
+	elif $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route ECO_REROUTE=$(ECO_REROUTE); then \
 	  echo "eco: routed by 5_4_eco_route ($(ECO_REROUTE))"; \
 	elif grep -q 'DRT-1231' $(FLOW_LOGS)/5_4_eco_route.log && \
-	     ECO_REROUTE=pins ECO_FAILED_LOG=$(FLOW_LOGS)/5_4_eco_route.log $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_pins; then \
+	     $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_pins ECO_REROUTE=pins ECO_FAILED_LOG=$(FLOW_LOGS)/5_4_eco_route.log; then \
 	  echo "eco: routed by 5_4_eco_route_pins (the first attempt failed, see 5_4_eco_route.log)"; \
 	else \
 	  echo "eco: routing every signal net again (the changed nets' routing failed)"; \
-	  ECO_REROUTE=all $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_all; \
+	  $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_all ECO_REROUTE=all; \
 	fi
 
 # Finishing starts from the ECO's database, or with FLOW_ECO=0 from detailed routing's. Without density
