@@ -250,3 +250,15 @@ with ``--record --only`` after the run), r12's before it.
      - not routed
      - 75,679
      - 16,665
+   * - `r23 <r23_read_stage.rst>`_
+     - ba53adb with runs/r23_read_stage.patch
+     - two trials of an RTL change (not routed, not in main's RTL): the covariance bank mux moved into
+       the read stage, a 128-bit word register per lane (r23a), and per-lane stage 2 controls (r23b);
+       global routing stage, 3 threads
+     - -6.8 (r23a), -34.5 (r23b) at global routing
+     - not recorded
+     - +10.0 at global routing (FF)
+     - 0
+     - not routed
+     - 75,338 (r23a), 74,930 (r23b)
+     - 16,667 (r23a), 16,630 (r23b)
