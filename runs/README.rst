@@ -238,6 +238,19 @@ with ``--record --only`` after the run), r12's before it.
      - 0 before the ECO, 2,161 after it
      - 75,679
      - 16,665
+   * - `r21 <r21_release_attempt.rst>`_
+     - 8e6948b
+     - clean clone of 99005ab (tree by region), resumed twice by hand; the ECO's changed-net routing
+       stopped on DRT-1231 twice and every net was routed again; tree 317.3 ps insertion and 43.5 ps
+       skew routed and extracted (check-clock passes); signoff bfw FAIL (slack, electrical,
+       crossings, record), pair: slack, electrical, grid and ir pass
+     - -147.2 (signoff, SS)
+     - -5.83 (signoff, SS)
+     - +0.3 (signoff, every corner)
+     - 0
+     - 0 after the ECO
+     - 75,679
+     - 16,665
    * - `r22 <r22_early_read_clock.rst>`_
      - 8e6948b
      - trial of the tree step on r19's placement (not routed): the covariance read registers' gate

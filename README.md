@@ -52,12 +52,12 @@ that `signoff`'s record check holds later runs to.
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 80.0% | r17 `signoff` |
 | Line and branch coverage | 90% | 99.6% lines, 98.6% branches (also in CI) | r17 `signoff` |
 | Gate-level simulation, equivalence, RTL match | pass | gatesim 24/24, equiv 6/6, rtl 7/7 on the routed netlist | r17 `signoff` |
-| Setup at SS, routed, extracted | 0 | -26.9 ps, 10 endpoints (covariance port to the lanes' operand registers); TT +127.5 ps, FF +176.4 ps; r12 after three ECO rounds: -8.95 ps, 3 endpoints | r17 `signoff` |
-| Hold, routed, extracted | 0 | -11.1 ps at FF on 5 endpoints inside `gen_lane[3]`, +2.9 ps at TT, +8.9 ps at SS; r12: +4.6 ps at FF | r17 `signoff` |
-| Slew, capacitance | Liberty limits | 5 pins over 320 ps at SS (worst 330.1 ps), none at TT and FF; capacitance passes; r12: 33 pins (worst 372 ps) | r17 `signoff` |
+| Setup at SS, routed, extracted | 0 | -26.9 ps, 10 endpoints (covariance port to the lanes' operand registers); TT +127.5 ps, FF +176.4 ps; r12 after three ECO rounds: -8.95 ps, 3 endpoints; r21 (every net routed again after its ECO): -147.2 ps, 123 endpoints | r17 `signoff` |
+| Hold, routed, extracted | 0 | -11.1 ps at FF on 5 endpoints inside `gen_lane[3]`, +2.9 ps at TT, +8.9 ps at SS; r12: +4.6 ps at FF; r21: passes at every corner (+0.3 ps) | r17 `signoff` |
+| Slew, capacitance | Liberty limits | 5 pins over 320 ps at SS (worst 330.1 ps), none at TT and FF; capacitance passes; r12: 33 pins (worst 372 ps); r21: 235 pins (worst 662 ps) | r17 `signoff` |
 | Placed cells | about 50,000 | 81,476 (`signoff`'s placed_cells figure); 75,671 cells from synthesis; hold buffers inserted: 509 after the tree, 263 at global routing, 150 in the ECO (r11: 5,713 after the tree) | r17 `signoff`, flow logs |
 | Utilization, die | 52%, aspect 1.2 to 1.6 | 55.2% of the core routed (standard cells 10,609 um2 and SRAMs 7,725 um2), die 220.32 x 159.3 um (aspect 1.38) | r17 `signoff` |
-| Clock insertion, skew at SS | 350 ps, 80 ps | 331.1 ps, 62.1 ps (extracted, `make check-clock`), with 11 clock nets of the gates' tree split by the ECO; port registers within 18.8 ps of the mean; clock slew at TT 38.8 ps (limit 60); r12: 377.0 ps, 126.7 ps | r17 |
+| Clock insertion, skew at SS | 350 ps, 80 ps | 317.3 ps, 43.5 ps (extracted, `make check-clock`), no clock net split after the tree; port registers within 12.2 ps of the mean; r17: 331.1 ps, 62.1 ps with 11 clock nets split by the ECO; r12: 377.0 ps, 126.7 ps | r21 |
 | SLVT share | 35% at most | 17.1% of 81,476 cells (r12: 14.1%) | r17, `make check-vt` |
 | Global routing overflow, DRC, LVS | 0 | 0 overflow; 0 detailed-routing violations after routing and after the ECO; `signoff` routing passes, drc passes on the 74 of 368 windows it draws, lvs passes (metal traced to the pins; the kit has no LVS deck) | r17 `signoff` |
 | Power, IR drop of `bfw` | drop 1% | 107.1 mW on the bench workload (59.1 mW of it the SRAMs' stated figures); drop VDD 0.74%, VSS 0.77% | r17 `signoff` |
@@ -131,18 +131,28 @@ another run is named, and every miss stands in `signoff/pending`.
   10 ps hold margin.
 - 5 pins break the 320 ps slew limit at SS, worst 330.1 ps; none at TT or FF, none on scan-enable
   nets (r17; r12: 33, worst 372 ps).
-- The clock tree meets its own limits once extracted (insertion 331.1 ps, skew 62.1 ps, r17) only
-  because the ECO split 11 clock nets of the clock gates' own tree. The gates clustered as registers
-  (r18, stopped in its ECO) routed worse: 447.9 ps and 159.5 ps before the ECO. The tree is now built
-  by floorplan region (taps per channel between the SRAM columns, gate copies as register sinks,
-  leaves split by load; run r20): 321.4 ps and 27.3 ps on the placement estimate and 336.7 ps and 42.9 ps on
-  global routing, not yet routed in detail.
+- The clock tree is now built by floorplan region (taps per channel between the SRAM columns, gate
+  copies as register sinks, leaves split by load; run r20). Routed and extracted in run r21 it meets
+  its limits with no clock net split after the tree (r17: 11, r19: 18): insertion 317.3 ps, skew
+  43.5 ps, port registers within 12.2 ps of the mean (`make check-clock` on the final database).
+- Run r21 (a clean clone of 99005ab, the first routed run of that tree) is not better than release
+  1.0 on timing: the ECO's changed-net routing stopped on `DRT-1231` twice and every net was routed
+  again, and `signoff` then read setup -147.2 ps at SS on 123 endpoints (the covariance class) and
+  235 pins over the slew limit at SS (worst 662 ps), with hold passing everywhere; crossings failed on
+  a synchronizer first stage that ends scan chain 1 after the tree's chain reordering. The pair
+  passed slack, electrical, grid and ir.
 - `bfw_pair` missed the 60 ps slew that it holds at the copies' pins on `scan_en` and `test_mode`
   (89.3 ps at SS on `u_west/scan_en`, r17), since timing repair removed the copies' pin buffers on
   those nets; they are dont_touch now, and the pair's electrical checks passed on r17's hand-off
   views with that flow. It stays open while the block is not signed off (`levels`).
-- The ECO routes only the nets it changed, but in r19 that routing stopped on two pins without an
-  access point (`DRT-1231`), and its fallback, routing every net again, left 2,161 violations, 1,677
-  of them on clock nets next to the supply rails. The fallback does not yet destroy only the nets of
-  the pins named.
+- The ECO routes the nets it changed in a session of its own (`flow/eco_route.tcl`), from the
+  legalized database. In r19 and r21 that routing stopped in its third iteration on scan pins without
+  an access point (`DRT-1231`). The flow then routes again with every net of the cells named (in r21
+  it stopped on another such pin) and, if that fails too, routes every signal net from a fresh
+  session, which costs about 45 minutes on 12 threads.
+- The setup class has had three attempts at the flow and one at the RTL: clocking the read registers
+  early (r22) gained 12 ps and broke the skew limit on global routing; moving the bank mux into the
+  read stage (r23, reviewed, bit-exact, kept as `runs/r23_read_stage.patch`) read -6.8 and -34.5 ps
+  on global routing in two trials, with the scaling left 95 ps of wire from its lane and the
+  sequencer's single stage registers driving all four lanes. Neither is in the flow or the RTL.
 - Placed cells are far above the 50,000 that the requirements expect (see run r01).
