@@ -793,9 +793,10 @@ registers on port paths within 30 ps of the mean arrival. After the tree step of
 placement estimate, the registers arrived between 294.0 and 321.4 ps (skew 27.3 ps, mean 308.3 ps),
 the SRAMs between 272.2 and 311.9 ps, and the port registers within 12.0 ps of the mean. On global
 routing of the same database (``make check-clock-grt``): insertion 336.7 ps, skew 42.9 ps, mean
-315.0 ps, the SRAMs between 270.8 and 328.7 ps, and the port registers within 17.7 ps of the mean. The tree has not been routed yet. In r17 and r18,
-whose trees met the targets on the placement estimate as well, routing took the latest register to
-391.8 and 447.9 ps (skew 122.1 and 159.5 ps).
+315.0 ps, the SRAMs between 270.8 and 328.7 ps, and the port registers within 17.7 ps of the mean. Routed and extracted in run r21 the tree met them with no clock net
+split after it: insertion 317.3 ps, skew 43.5 ps, the port registers within 12.2 ps of the mean. In
+r17 and r18, whose trees met the targets on the placement estimate as well, routing took the latest
+register to 391.8 and 447.9 ps (skew 122.1 and 159.5 ps).
 
 Scan
 ----
