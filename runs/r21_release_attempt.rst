@@ -122,6 +122,18 @@ buffers), grid and ir (both failed or could not run in r19), drc and lvs. ``leve
 while ``bfw`` is not signed off, and ``record`` failed on the pair's own cell area (63.4 um2 against
 57.2, the pin buffers that repair no longer removes) and setup slack (+79.4 ps against +50.4).
 
+The own checks
+--------------
+
+In ``make signoff``: check-model, check-floorplan, check-reset-x, check-vt (SLVT on 16.9% of
+82,089 cells), check-clock (above) and check-scan (9 chains, 7,852 flip-flops, 0 misses on the routed
+netlist) pass, and each of their ``-misses`` targets failed on its bad input as required. Of the
+pair's checks, the chain pin match (72 pairs on M4) and the views (``compare-views``) pass; the flat
+timing of the pair misses setup by the block's own -147.2 ps at SS and passes hold (+9.8 ps at FF),
+and the chain link meets setup by 535.2 ps flat (561.1 through the views) and hold by 52.9 ps flat
+(63.9 through the views). ``pair-checks-misses`` failed each of those checks on its bad input, as
+required. ``make signoff`` ended at 21:50 UTC with ``pair-checks`` as the only own check that failed.
+
 The routed layout is ``runs/img/r21_bfw.png`` (``scripts/gds_picture.py`` on ``6_final.gds``).
 
 Not done in this run: a second ECO round on the fully rerouted database, and any trace of the
