@@ -144,7 +144,8 @@ another run is named, and every miss stands in `signoff/pending`.
 - `bfw_pair` missed the 60 ps slew that it holds at the copies' pins on `scan_en` and `test_mode`
   (89.3 ps at SS on `u_west/scan_en`, r17), since timing repair removed the copies' pin buffers on
   those nets; they are dont_touch now, and the pair's electrical checks passed on r17's hand-off
-  views with that flow. It stays open while the block is not signed off (`levels`).
+  views with that flow and in r21, with grid and ir. It stays open while the block is not signed
+  off (`levels`).
 - The ECO routes the nets it changed in a session of its own (`flow/eco_route.tcl`), from the
   legalized database. In r19 and r21 that routing stopped in its third iteration on scan pins without
   an access point (`DRT-1231`). The flow then routes again with every net of the cells named (in r21
