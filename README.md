@@ -150,7 +150,7 @@ another run is named, and every miss stands in `signoff/pending`.
   legalized database. In r19 and r21 that routing stopped in its third iteration on scan pins without
   an access point (`DRT-1231`). The flow then routes again with every net of the cells named (in r21
   it stopped on another such pin) and, if that fails too, routes every signal net from a fresh
-  session, which costs about 45 minutes on 12 threads.
+  session, which took 34 minutes of detailed routing on 12 threads in r21.
 - The setup class has had three attempts at the flow and one at the RTL: clocking the read registers
   early (r22) gained 12 ps and broke the skew limit on global routing; moving the bank mux into the
   read stage (r23, reviewed, bit-exact, kept as `runs/r23_read_stage.patch`) read -6.8 and -34.5 ps
