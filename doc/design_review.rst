@@ -88,8 +88,9 @@ First review
        with each copy at its 104.6 mW (VDD 2.21%, VSS 3.31%), because vertical M9 straps left the
        copies' current to their thin M8 pins. Run r14, with M9 fingers on the copies' pins: VDD 0.85%,
        VSS 1.33% on r12's block; run r17 (the release, pair built from the hand-off files): the block
-       VDD 0.74%, VSS 0.77%, the pair VDD 0.87%, VSS 1.36%, both passing; run r24 (both levels signed off):
-       the block VDD 0.64%, VSS 0.76%, the pair VDD 0.88%, VSS 1.37%
+       VDD 0.74%, VSS 0.77%, the pair VDD 0.87%, VSS 1.36%, both passing; run r24 (both levels signed off),
+       repeated by r26 (one uninterrupted ``make signoff``, both levels signed off): the block VDD
+       0.64%, VSS 0.76%, the pair VDD 0.88%, VSS 1.37%
    * - R11
      - The cycle budget left out the Q column reloads and part of the substitution.
      - low
@@ -109,7 +110,7 @@ First review
        from ``rst_n``), and ``make check-flat`` misses only on the block's own internal paths. In run
        r24 ``make check-flat`` passes: setup +4.7 ps at SS and hold +14.0 ps at FF flat, the chain link
        +491.1 ps and +57.1 ps, and the pair's ``signoff`` passes with slack 24 of 24 (setup +67.7 ps
-       from ``rst_n``)
+       from ``rst_n``); run r26 repeated every one of those figures in one uninterrupted ``make signoff``
 
 Second review
 -------------

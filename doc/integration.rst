@@ -8,10 +8,10 @@ own AHB-Lite slave and interrupt on the north edge and its own weight stream to 
 south edge. These notes give what the top needs to place, power, clock and constrain the four
 instances. Ports and registers are specified in ``doc/interface.rst``.
 
-The figures come from run r17, the release run of ``bfw`` 1.0 (commit a40629d, built from a clean
-clone by ``make signoff`` and ``make handoff``), and from its ``signoff`` runs, unless another run is
-named. The block is not signed off (see Open items), so every figure below can move with the next
-routed database. Rebuild the hand-off with ``make handoff`` when it does.
+The figures come from run r26, which built release 1.1 of ``bfw`` (commit d7e9a15) from a clean
+clone with ``make signoff`` and gave SIGNOFF PASS at ``bfw`` and ``bfw_pair``, and from its ``signoff``
+runs, unless another run is named. Every figure below can move with the next routed database, so
+rebuild the hand-off with ``make handoff`` when it does.
 
 Hand-off files
 --------------
@@ -50,9 +50,9 @@ after the block's flow, and the pair's flow, its ``signoff`` configuration and i
 LEF, the Liberty models and the GDS from ``build/handoff/bfw``.
 
 ``make handoff-check`` loads each SDC against ``bfw.v`` at every corner, runs the chain pin match on
-``bfw.lef`` and compares the Liberty models with the block (``check-pins`` and ``check-views``). In
-r17 both pass on the hand-off files: 0 of 1,980 port arcs differ by more than 10 ps at SS, TT and FF
-(largest 0.9 ps).
+``bfw.lef`` and compares the Liberty models with the block (``check-pins`` and ``check-views``). On
+r26's build it passes: 0 of 1,980 port arcs differ by more than 10 ps at SS, TT and FF (largest
+0.9 ps).
 
 Placement in the row
 --------------------
@@ -63,7 +63,7 @@ Placement in the row
    * - Item
      - Value
    * - outline
-     - 220.32 x 159.3 um, core 216.0 x 154.98 um (r17)
+     - 220.32 x 159.3 um, core 216.0 x 154.98 um (r26)
    * - orientation
      - R0 for every instance
    * - channel between instances
@@ -138,14 +138,14 @@ keeps 1% from its M8 pins inward, and the top has 2% from its bumps to those pin
      - Value
      - Source
    * - power on the bench workload, TT
-     - 107.1 mW, of which 59.1 mW is the SRAMs' stated figures (estimate)
-     - r17 ``signoff``
+     - 108.0 mW, of which 59.1 mW is the SRAMs' stated figures (estimate)
+     - r26 ``signoff``
    * - static drop inside the block
-     - VDD 0.74%, VSS 0.77% (limit 1%, estimate)
-     - r17 ``signoff``, ideal supplies at the M8 pins
+     - VDD 0.64%, VSS 0.76% (limit 1%, estimate)
+     - r26 ``signoff``, ideal supplies at the M8 pins
    * - static drop of ``bfw_pair``, bumps to the copies' pins
-     - VDD 0.87%, VSS 1.36% (limit 2%, estimate)
-     - r17 pair ``signoff`` (214.3 mW for the pair on its chain workload)
+     - VDD 0.88%, VSS 1.37% (limit 2%, estimate)
+     - r26 pair ``signoff`` (216.1 mW for the pair on its chain workload)
 
 Without the M9 fingers over the copies' pins, r12's pair dropped 2.21% and 3.31%: a copy's current
 reaches its M8 pins sideways, and single 1.6 um M8 pins carried it to three points each (run r14).
@@ -157,7 +157,7 @@ Clocks
 only needs to bring each clock to the four instances' pins with the same arrival. ``bfw_pair`` does
 that with a buffered trunk along the north margin to each copy (see ``doc/spec.rst``).
 
-.. list-table:: Clock arrival inside the block, from its ``clk`` and ``hclk`` pins (r17, extracted)
+.. list-table:: Clock arrival inside the block, from its ``clk`` and ``hclk`` pins (r26, extracted)
    :header-rows: 1
 
    * - Corner
@@ -167,30 +167,30 @@ that with a buffered trunk along the north margin to each copy (see ``doc/spec.r
      - ``clk`` port registers from the mean
      - ``hclk`` mean
    * - SS
-     - 284.3 ps
-     - 326.7 ps
-     - 61.3 ps
-     - 18.8 ps
-     - 68.6 ps
+     - 293.2 ps
+     - 313.9 ps
+     - 46.0 ps
+     - 20.0 ps
+     - 67.0 ps
    * - TT
-     - 217.9 ps
-     - 253.6 ps
+     - 224.3 ps
+     - 238.6 ps
+     - 32.7 ps
+     - 14.1 ps
      - 51.2 ps
-     - 15.6 ps
-     - 52.5 ps
    * - FF
-     - 181.9 ps
-     - 213.9 ps
-     - 45.9 ps
-     - 13.9 ps
-     - 43.6 ps
+     - 186.7 ps
+     - 197.7 ps
+     - 25.7 ps
+     - 10.8 ps
+     - 42.5 ps
 
-The means and the port register spread are the ``signoff`` figures of r17, whose own limit on the
+The means and the port register spread are the ``signoff`` figures of r26, whose own limit on the
 spread is 47.05 ps (5% of the period). The latest arrival and the skew come from the ``make handoff``
 sessions, midway between early and late as the mean is, with the SRAM clock pins counted for the
 latest arrival. ``make check-clock`` reads the same tree at SS at nominal delay and gives an insertion
-of 331.1 ps and a skew of 62.1 ps, within the specification's 350 ps and 80 ps. It puts the
-``chain_in_*`` registers within 17.2 ps and the ``chain_out_*`` registers within 18.6 ps of its
+of 317.5 ps and a skew of 45.9 ps, within the specification's 350 ps and 80 ps. It puts the
+``chain_in_*`` registers within 8.4 ps and the ``chain_out_*`` registers within 14.7 ps of its
 mean.
 
 A neighbour sees the chain through the port registers only, and those lie within the spread above
@@ -244,9 +244,9 @@ Between two instances the chain link has one clock period less the 28 ps of setu
 block keeps 301 ps inside on each side (941 - 612 - 28), so the top has 311 ps at SS for the wire
 across the channel plus any lateness of the west instance's clock against the east one's. For hold,
 the block closes both sides against a minimum delay of 0, so the east instance's clock may arrive
-later than the west one's by no more than the channel wire's own delay. In r17, ``bfw_pair`` meets
-setup on the link by 546.7 ps at SS and hold by 46.9 ps at FF, timed flat (``make check-flat``;
-570.8 ps and 54.9 ps through the views).
+later than the west one's by no more than the channel wire's own delay. In r26, ``bfw_pair`` meets
+setup on the link by 491.1 ps at SS and hold by 57.1 ps at FF, timed flat (``make check-flat``;
+516.9 ps and 67.9 ps through the views).
 
 The weight buffer must take ``wt_*`` no earlier than the block's mean clock arrival and have
 ``wt_ready`` at the pin 425 ps after it. The AHB-Lite master has the same rule on ``hclk`` with
@@ -297,7 +297,7 @@ In ``shift`` (``scan_en`` and ``test_mode`` high, both clocks at 10 ns) every fl
 every clock gate is open. The kit's scan flip-flop has only an inverted output, so every stage inverts
 the shifted data, and a chain of odd length returns its input inverted.
 
-.. list-table:: Scan chains (r17)
+.. list-table:: Scan chains (r26)
    :header-rows: 1
 
    * - Chain
@@ -318,7 +318,7 @@ the shifted data, and a chain of odd length returns its input inverted.
      - ``scan_in`` inverted
 
 No chain crosses a clock domain. ``make check-scan`` simulates a shift through every chain of the
-routed netlist; in r17 it passed on all nine chains and 7,852 flip-flops.
+routed netlist; in r26 it passed on all nine chains and 7,852 flip-flops.
 
 Constraints
 -----------
@@ -338,7 +338,7 @@ arrival measured under ``func``.
 On r12's routed block, at SS in ``func``, the worst setup and hold slack of every port agreed within
 0.05 ps between the handed-off file and the block's own, and both gave -8.95 ps of setup and +33.4 ps
 of hold overall. TT, FF and ``shift`` were not compared in this way, and the comparison was not
-repeated on r17.
+repeated on a later run.
 
 ``make handoff-check`` reads each file at each corner in ``sta`` against ``bfw.v`` and fails on any
 message, and ``make handoff-check-misses`` shows that a netlist without ``wt_ready`` fails it. Note
@@ -358,8 +358,8 @@ power, and therefore the power and the static drop above, at both levels.
 Open items
 ----------
 
-- The block misses setup by 26.9 ps at SS on 10 internal paths (the covariance port to the lanes'
-  operand registers), hold by 11.1 ps at FF on 5 internal paths in one lane, and the 320 ps slew limit
-  at SS on 5 pins (all r17). None of them is at a port.
-- ``bfw_pair`` misses the 60 ps slew that it holds at the copies' pins on ``scan_en`` and
-  ``test_mode`` (89.3 ps at SS): the pair's repair did not hold it, so a top must check those pins' slew itself.
+- Setup inside the block holds by 4.7 ps at SS (r26), on the sequencer's stage controls, which drive
+  all four lanes. The margin is thin, so a change of corner, derate or uncertainty at the top should
+  be timed on the block's own netlist and SPEF as well as through the views.
+- Only the two-instance ``bfw_pair`` has been built and timed, flat and through the views. A row of
+  four has not.

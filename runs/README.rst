@@ -301,3 +301,15 @@ r17's before it (renewed with ``--record --only`` after that run), r12's before 
      - as r24
      - 75,671
      - 16,665
+   * - `r26 <r26_release.rst>`_
+     - 8e6948b
+     - ``make signoff`` from a clean clone of d7e9a15, uninterrupted (3 h 39 min on 12 threads):
+       SIGNOFF PASS at ``bfw`` and ``bfw_pair``, every own check passing; every figure equal to r24's
+       after its resume
+     - +4.7 (signoff, SS)
+     - 0
+     - +14.0 (signoff, FF)
+     - 0
+     - 0 after each ECO round
+     - 75,671
+     - 16,665
