@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 6
 
-.PHONY: all ci ci-function ci-flow check-model cases bench mutants coverage signoff-function signoff
+.PHONY: all ci ci-function ci-flow check-model cases bench mutants coverage signoff-function signoff signoff-release
 
 all: place
 
@@ -41,8 +41,12 @@ include scripts/pair_checks.mk
 # Hand-off views, constraints and their checks
 include scripts/handoff.mk
 
-# Both levels from a clean checkout to GDS, then signoff and the own checks. It takes hours and runs
-# outside CI. Every step runs, and the target fails at the end if any of them failed.
+# Functional ECO 1 (ID version 2) on the routed block, and its pair
+include eco/eco1/eco1.mk
+
+# Both levels of release 1.1 from a clean checkout to GDS, then signoff and the own checks; then ECO 1 on
+# release 1.1's routed block, its pair, their signoff and the own checks (signoff-eco1). It takes hours
+# and runs outside CI. Every step runs, and the target fails at the end if any of them failed.
 FINAL_RESULTS = build/flow/bfw/results/asap7/bfw/base
 SIGNOFF_CHECKS = check-model check-floorplan check-reset-x check-reset-x-misses check-vt check-vt-misses \
                  check-clock check-clock-misses check-scan check-scan-misses pair-checks pair-checks-misses
@@ -50,6 +54,12 @@ SIGNOFF_CHECK_FILES = SCAN_ODB=$(FINAL_RESULTS)/6_final.odb VT_ODB=$(FINAL_RESUL
                       CLOCK_ODB=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef
 
 signoff:
+	status=0; \
+	$(MAKE) signoff-release || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-release:
 	$(MAKE) final
 	$(MAKE) handoff
 	$(MAKE) pair-final
@@ -65,6 +75,7 @@ signoff:
 ci-function:
 	$(MAKE) check-model
 	$(MAKE) bench
+	$(MAKE) eco1-bench
 	$(MAKE) mutants
 	$(MAKE) coverage
 

@@ -157,8 +157,9 @@ All registers live in the compute domain and are cleared by ``rst_n``. Offsets a
    * - 0x000
      - ``ID``
      - RO
-     - 0x4246_5701
-     - block identifier and version
+     - 0x4246_5702
+     - block identifier and version: 0x4246_5701 in version 1 (release 1.1), 0x4246_5702 in version
+       2 (release 1.2)
    * - 0x004
      - ``JOB_CFG``
      - RW
@@ -201,10 +202,19 @@ All registers live in the compute domain and are cleared by ``rst_n``. Offsets a
      - [3:0] enables for the ``IRQ_STATUS`` bits
    * - 0x024
      - ``LAST_JOB``
-     - RO
+     - RO, and W in version 2
      - 0
      - [4:0] tag of the last job that ended, [8] it ended with an error, [10:9] cause (0 count,
-       1 tag, 2 no slot, 3 burst or ``TAG_ENABLE`` write), [31:16] number of jobs that sent weights
+       1 tag, 2 no slot, 3 burst or ``TAG_ENABLE`` write), [31:16] number of jobs that sent weights.
+       Version 2: a write that addresses byte 2 or 3 clears [31:16]
+
+In version 2 the job count can be restarted without a compute reset. A write to ``LAST_JOB`` that
+addresses byte 2 or 3 (a byte write to offset 0x026 or 0x027, a halfword write to 0x026, or a word
+write) clears the count to zero, whatever the data, and is answered OKAY. The tag, error and cause
+fields stay read-only, and a write that addresses only bytes 0 and 1 changes nothing. A job that ends
+in the cycle of the clear is counted, so the count then reads 1. In version 1 every write to
+``LAST_JOB`` is ignored, as for the other read-only registers, and software can tell the versions
+apart by ``ID``.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set. It reaches the
 ``hclk`` domain through a two-stage synchronizer, so it follows a change of the registers within

@@ -1,0 +1,76 @@
+# Functional ECO 1 (ID version 2) on release 1.1's routed block: the patched copy's design and bench
+# (make eco1-src), the resynthesized patched netlist, and the ECO's database (make eco1)
+include = "signoff/bfw.limits.toml"
+design = "designs/bfw_eco1.json"
+
+# Results of the ECO, and release 1.1's routed database that it starts from; -D points at other folders
+[vars]
+results = "build/eco1/flow/bfw/results/asap7/bfw/base"
+release = "build/flow/bfw/results/asap7/bfw/base"
+
+[files]
+synth = "build/eco1/flow/bfw/results/asap7/bfw/base/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Nothing of release 1.1 but the patched cone may change: the ECO places only new cells, with every
+# start cell locked, and routes only the nets that it changed.
+[frozen]
+start = "$release/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# Macro models: the kit's fakeram model ORs writes and fakeram7_256x32 ships a stub
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bfw_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfw_shift.sdc"]
+
+# Scan chains are stitched after placement; the RTL declares the ports and ties scan_out low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "full scan is inserted by the flow after placement; functional mode holds scan_en and test_mode low"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the AHB-Lite slave handles NONSEQ and SEQ transfers alike, so only htrans[1] is decoded"
+
+# Crossings between clk and hclk (doc/spec.rst, clocks and crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_regs.ack", "u_regs.irq_level"]
+reason = "register request and acknowledge of the four-phase handshake, and the level interrupt, each a single bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ahb.u_rst_sync.stage1_q"]
+modes = ["func"]
+reason = "the AHB slave watches a synchronized copy of the compute reset to end a waiting transfer with ERROR"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_addr", "u_ahb.req_strb", "u_ahb.req_wdata", "u_ahb.req_write"]
+reason = "request fields held steady from before the request rises until the acknowledge is seen, sampled in clk only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_err"]
+reason = "read data and error flag held steady while the acknowledge is high, taken into the AHB response only behind the synchronized acknowledge"
