@@ -297,7 +297,7 @@ def main():
                 bterm = block.findBTerm(current)
                 if bterm is None or bterm.getNet() is None:
                     raise SystemExit(f"cone: port {current} is not in the database")
-                bound[current] = net_ref(bterm.getNet())
+                bound[current] = net_ref(port_branch(bterm.getNet(), target))
                 stack.pop()
                 continue
             cell, pin = new.driver[current]
@@ -340,6 +340,33 @@ def main():
                     edits.append(f"[$inst findITerm {p}] connect {bound[n]}")
             stack.pop()
         return bound[new_net]
+
+    # An input port reaches its loads through the flow's buffer tree, whose delay also mends hold. A
+    # new cell takes the port from the branch whose driver lies nearest the changed registers.
+    def port_branch(net, target):
+        branches, queue = [], [net]
+        while queue:
+            current = queue.pop()
+            branches.append(current)
+            for iterm in current.getITerms():
+                inst = iterm.getInst()
+                if iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
+                    for output in inst.getITerms():
+                        if output.isOutputSignal() and output.getNet() is not None:
+                            queue.append(output.getNet())
+        def distance(branch):
+            for iterm in branch.getITerms():
+                if iterm.isOutputSignal():
+                    x, y = iterm.getInst().getLocation()
+                    return abs(x - target[0]) + abs(y - target[1])
+            return float("inf")
+        return min(branches, key=distance)
+
+    registers = [block.findInst(db_name(cell)) for cell, _ in changed]
+    if any(inst is None for inst in registers):
+        raise SystemExit("cone: a changed register is not in the database")
+    target = (sum(inst.getLocation()[0] for inst in registers) / max(len(registers), 1),
+              sum(inst.getLocation()[1] for inst in registers) / max(len(registers), 1))
 
     reconnect = []
     for cell, pin in changed:

@@ -63,12 +63,14 @@ eco1-cone: eco1-synth final
 
 # New cells placed with every start cell locked, dead gates removed (eco1.tcl)
 eco1-place: eco1-cone
-	$(STAMP) $(ECO1_STAMPS)/place --inputs $(ECO1_STAMPS)/cone $(FLOW_RESULTS)/6_final.sdc $(ECO1_DIR)/eco1.tcl \
+	$(STAMP) $(ECO1_STAMPS)/place --inputs $(ECO1_STAMPS)/cone $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef \
+	  $(ECO1_DIR)/eco1.tcl \
 	  --outputs $(ECO1_RUN)/5_4_eco_legal.odb -- $(FLOW_SELF) eco1-place-steps
 
 eco1-place-steps:
 	cp $(ECO1_START) $(ECO1_RUN)/eco1_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RUN)/eco1_start.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(ECO1_RUN)/eco1_start.spef
 	ECO1_EDITS=$(ECO1_RUN)/eco1/edits.tcl $(ECO1_ORFS) run RUN_SCRIPT=$(ECO1_DIR)/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1
 
 # Routing of the changed nets alone, by the release flow's ECO routing (flow/eco_route.tcl)

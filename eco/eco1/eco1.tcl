@@ -159,6 +159,23 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Timing of the changed register inputs: release 1.1's extraction for the nets that kept their wires
+# (read for each corner, as one read_spef serves only the first), placement estimates for the rest
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $results/eco1_start.spef
+}
+set endpoints {}
+foreach entry $::eco1_endpoints {
+  set iterm [lindex $entry 0]
+  lappend endpoints [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+report_checks -path_delay max -to $endpoints -group_path_count 3 -digits 1 > $reports/eco1_setup.rpt
+report_checks -path_delay min -to $endpoints -group_path_count 3 -digits 1 > $reports/eco1_hold.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Fill goes back on the sites that no new cell took.
 set occupied {}
 foreach inst $::eco1_added {

@@ -5,8 +5,8 @@
  // waiting for its answer when a reset comes, however short, gets an error and changes nothing. A new
  // request is acted on only once we have seen req low with ack low. The sticky event bits, LAST_JOB and
 -// the interrupt level live here too.
-+// the interrupt level live here too. Version 2 (ID 0x4246_5702): a write to LAST_JOB that addresses
-+// byte 2 or 3 clears the job count.
++// the interrupt level live here too. From ID 0x4246_5702 on, a write to LAST_JOB that addresses byte 2
++// or 3 clears the job count.
  module bfw_regs (
    input  logic        clk,
    input  logic        rst_n,
@@ -30,7 +30,7 @@
    assign events      = {evt_queue_full, evt_no_credit, evt_job_error, evt_job_done};
    assign clear_bits  = write_act && req_addr == ADDR_IRQ_STATUS ? req_wdata[3:0] & strobe_mask[3:0] : 4'd0;
  
-+  // A write to LAST_JOB that addresses byte 2 or 3 clears the job count; the other fields stay read-only.
++  // Job count clear by a write to byte 2 or 3 of LAST_JOB
 +  assign count_clear = write_act && req_addr == ADDR_LAST_JOB && (req_strb[2] || req_strb[3]);
 +
    assign irq_status_next = (irq_status_q & ~clear_bits) | events;

@@ -142,7 +142,7 @@
    endtask
  
    task automatic check_reset_values(input string what);
-@@ -1145,7 +1193,10 @@
+@@ -1145,11 +1193,15 @@
    endtask
  
    //--------------------------------------------------------------------------------------------
@@ -154,22 +154,30 @@
  
    task automatic test_ready();
      int full;
-@@ -1175,6 +1226,14 @@
+     int tiny_case;
++    int writes;
+     watchdog_cycles = 60000;
+     load_case("full2", full);
+     load_case("tiny", tiny_case);
+@@ -1175,6 +1227,17 @@
        begin
          wait (jobs_begun >= 1);
          program_job(tiny_case);
 +
 +        // LAST_JOB writes of every size while the weights stream
 +        wait (jobs_streaming >= 1);
-+        for (int w = 0; jobs_done < 2; w++) begin
++        writes = 0;
++        while (jobs_done < 2) begin
 +          clk_wait(10 + random_below(60));
-+          write_last_job(REG_LAST_JOB + LAST_JOB_OFFSET[w % 7], LAST_JOB_SIZE[w % 7], random32(),
++          write_last_job(REG_LAST_JOB + LAST_JOB_OFFSET[writes % 7], LAST_JOB_SIZE[writes % 7], random32(),
 +                         "LAST_JOB write while jobs run");
++          writes++;
 +        end
++        $display("bfw_tb: %0d LAST_JOB writes while the weights streamed", writes);
        end
      join
      wait_all_done();
-@@ -1183,6 +1242,102 @@
+@@ -1183,6 +1246,102 @@
    endtask
  
    //--------------------------------------------------------------------------------------------
@@ -256,13 +264,13 @@
 +        lost_latest = race_delay[i];
 +    end
 +    if (lost_latest >= kept_earliest)
-+      bench_fail($sformatf("a job that ended %0.3f ns after a write's address phase was kept, one at %0.3f ns was not",
++      bench_fail($sformatf("job kept when it ended %0.3f ns after a write's address phase, lost at %0.3f ns",
 +                           kept_earliest, lost_latest));
 +    met = '{0, 0};
 +    for (int i = 0; i < race_total; i++)
 +      if (race_kept[i] && race_delay[i] <= lost_latest + period_ns)
 +        met[race_clear[i]]++;
-+    $display("bfw_tb: a job end met the write in its own cycle %0d times for a LAST_JOB clear (count 1), %0d for an IRQ_STATUS clear",
++    $display("bfw_tb: job ends in the cycle of the write: %0d LAST_JOB clears (count 1), %0d IRQ_STATUS clears",
 +             met[1], met[0]);
 +    if (met[1] == 0 || met[0] == 0)
 +      bench_fail("the job end sweep never met a write in its own cycle");
@@ -272,7 +280,7 @@
    // config: the next job set up while one runs, back-to-back snapshots, CREDIT write racing a start
  
    task automatic test_config();
-@@ -1192,7 +1347,8 @@
+@@ -1192,7 +1351,8 @@
      int offsets [4] = '{-16, -12, -8, -4};
      logic [31:0] data;
      longint race_beat;
@@ -282,14 +290,14 @@
      load_case("mid_b", first);
      load_case("mid_a", second);
      load_case("tiny", tiny_case);
-@@ -1286,6 +1442,30 @@
+@@ -1286,6 +1446,30 @@
        bench_fail($sformatf("weights started %0d cycles after the last snapshot beat, before the closing gap of 1000",
                             job_first_beat[(expect_head - 1) % 64] - race_beat));
      reg_expect(REG_CREDIT, 32'h1, "credits after the job with a long gap");
 +
 +    // LAST_JOB and IRQ_STATUS clears against the last weight beat, first across the whole write,
-+    // then at the fewest edges that kept the job and one less. Each LAST_JOB clear follows a job that an
-+    // IRQ_STATUS clear left counted, so a clear that loses to a job end is seen.
++    // then at the fewest edges that kept the job and one less. Each LAST_JOB clear follows a job
++    // that an IRQ_STATUS clear left counted, so a clear that loses to a job end is seen.
 +    set_job_gap(16);
 +    reg_write(REG_IRQ_STATUS, IRQ_DONE);
 +    add_credits(RACES);
@@ -313,7 +321,7 @@
    endtask
  
    //--------------------------------------------------------------------------------------------
-@@ -1597,6 +1777,14 @@
+@@ -1597,6 +1781,14 @@
      ahb_transfer(addr, 1'b0, size, 32'h0, ERROR, {what, " read"}, data);
    endtask
  
@@ -328,7 +336,7 @@
    task automatic test_ahb();
      logic [31:0] data;
      logic [31:0] shadow;
-@@ -1646,7 +1834,7 @@
+@@ -1646,7 +1838,7 @@
  
      // Read-only registers ignore writes of every size
      foreach (REGISTER_ADDR[r]) begin
@@ -337,12 +345,11 @@
          ahb_transfer(REGISTER_ADDR[r], 1'b1, WORD, 32'hffff_ffff, OKAY, "read-only word write", data);
          ahb_transfer(REGISTER_ADDR[r] + 12'd1, 1'b1, BYTE, 32'hffff_ffff, OKAY, "read-only byte write", data);
          ahb_transfer(REGISTER_ADDR[r] + 12'd2, 1'b1, HALF, 32'hffff_ffff, OKAY, "read-only halfword write", data);
-@@ -1709,6 +1897,40 @@
+@@ -1709,6 +1901,43 @@
      reg_expect(REG_IRQ_STATUS, 32'h0, "all events cleared");
      check_irq(1'b0, "all interrupts cleared");
  
-+    // LAST_JOB: a write to byte 2 or 3 clears the count, the other fields stay
-+    reg_write(REG_IRQ_ENABLE, 32'h0);
++    // LAST_JOB writes to byte 2 or 3 clear the count and keep the other fields
 +    write_last_job(REG_LAST_JOB + 12'd2, BYTE, 32'hffff_ffff, "LAST_JOB byte 2 write");
 +    reg_expect(REG_LAST_JOB, last_job_word(0, 1'b0, 0, case_tag(tiny_case)), "count cleared by a byte 2 write");
 +    ahb_job(tiny_case);
@@ -351,14 +358,14 @@
 +    ahb_job(tiny_case);
 +    ahb_job(tiny_case);
 +    write_last_job(REG_LAST_JOB + 12'd2, HALF, 32'h5a5a_a5a5, "LAST_JOB upper halfword write");
-+    reg_expect(REG_LAST_JOB, last_job_word(0, 1'b0, 0, case_tag(tiny_case)), "count cleared by an upper halfword write");
++    reg_expect(REG_LAST_JOB, last_job_word(0, 1'b0, 0, case_tag(tiny_case)), "count cleared by a halfword write");
 +    write_last_job(REG_LAST_JOB, WORD, 32'h0, "LAST_JOB word write");
 +    reg_expect(REG_LAST_JOB, last_job_word(0, 1'b0, 0, case_tag(tiny_case)), "count cleared twice");
 +    ahb_job(tiny_case);
 +    ahb_job(tiny_case);
 +    check_last_job(case_tag(tiny_case), "LAST_JOB counting again after clears");
 +
-+    // With an error shown, writes to bytes 0 and 1 change nothing and a word write clears the count alone
++    // With an error shown, writes to bytes 0 and 1 change nothing and a word write clears only the count
 +    add_credits(1);
 +    program_job(wide);
 +    wait_gap();
@@ -369,6 +376,10 @@
 +      write_last_job(REG_LAST_JOB + 12'(offset), BYTE, 32'hffff_ffff, "LAST_JOB low byte write");
 +    write_last_job(REG_LAST_JOB, HALF, 32'hffff_ffff, "LAST_JOB low halfword write");
 +    reg_expect(REG_LAST_JOB, last_job_word(2, 1'b1, CAUSE_BURST, case_tag(wide)), "LAST_JOB after low writes");
++    ahb_transfer(REG_LAST_JOB + 12'd1, 1'b1, HALF, 32'hffff_ffff, ERROR, "misaligned LAST_JOB halfword write", data);
++    ahb_transfer(REG_LAST_JOB + 12'd2, 1'b1, WORD, 32'hffff_ffff, ERROR, "misaligned LAST_JOB word write", data);
++    ahb_transfer(REG_LAST_JOB, 1'b1, 3'd3, 32'hffff_ffff, ERROR, "oversize LAST_JOB write", data);
++    reg_expect(REG_LAST_JOB, last_job_word(2, 1'b1, CAUSE_BURST, case_tag(wide)), "LAST_JOB after ERROR responses");
 +    write_last_job(REG_LAST_JOB, WORD, 32'hffff_ffff, "LAST_JOB word write");
 +    reg_expect(REG_LAST_JOB, last_job_word(0, 1'b1, CAUSE_BURST, case_tag(wide)), "LAST_JOB after a word write");
 +    reg_expect(REG_IRQ_STATUS, IRQ_DONE, "IRQ_STATUS after LAST_JOB writes");
@@ -378,7 +389,7 @@
      // ERROR responses change nothing
      reg_write(REG_JOB_CFG, 32'h0000_1211);
      reg_write(REG_ALPHA, 32'h0000_0777);
-@@ -1779,7 +2001,8 @@
+@@ -1779,7 +2008,8 @@
      rst_n = 1'b0;
      owned_tags = '0;
      gap_cycles = 64;
@@ -399,6 +410,67 @@
    localparam int REGISTERS = 10;
    localparam logic [11:0] REGISTER_ADDR [REGISTERS] = '{REG_ID, REG_JOB_CFG, REG_ALPHA, REG_CREDIT, REG_TAG_ENABLE,
                                                          REG_JOB_GAP, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE,
+@@ -351,7 +351,8 @@
+   int expect_tail [2] = '{0, 0};
+   int expect_beat [2] = '{0, 0};
+   int jobs_done [2] = '{0, 0};
+-  int jobs_done_at_reset [2] = '{0, 0};
++  // Jobs done before each copy's count last restarted (rst_n or a clear)
++  int count_base [2] = '{0, 0};
+   int jobs_streaming [2] = '{0, 0};
+   longint job_first_beat [2][QUEUE];
+   longint job_last_beat [2][QUEUE];
+@@ -369,7 +370,7 @@
+     for (int side = 0; side < 2; side++) begin
+       expect_head[side] = expect_tail[side];
+       expect_beat[side] = 0;
+-      jobs_done_at_reset[side] = jobs_done[side];
++      count_base[side] = jobs_done[side];
+     end
+   endtask
+ 
+@@ -665,7 +666,15 @@
+   endtask
+ 
+   task automatic check_last_job(input int side, input logic [4:0] tag, input string what);
+-    reg_expect(side, REG_LAST_JOB, last_job_word(jobs_done[side] - jobs_done_at_reset[side], tag), what);
++    reg_expect(side, REG_LAST_JOB, last_job_word(jobs_done[side] - count_base[side], tag), what);
++  endtask
++
++  // LAST_JOB write to byte 2 or 3 while no job can end
++  task automatic clear_job_count(input int side, input logic [11:0] addr, input logic [2:0] size,
++                                 input logic [31:0] wdata);
++    logic [31:0] unused;
++    ahb_expect(side, addr, 1'b1, size, wdata, OKAY, "LAST_JOB clear", unused);
++    count_base[side] = jobs_done[side];
+   endtask
+ 
+   task automatic check_reset_values(input int side, input string what);
+@@ -935,6 +944,7 @@
+     logic [4:0] tag_east [2];
+     logic [4:0] shared_tag;
+     longint full_sent_at [2];
++    logic [31:0] data;
+     watchdog_cycles = 80000;
+     load_case("full0", full_west);
+     load_case("full1", full_east);
+@@ -997,6 +1007,16 @@
+       bench_fail("the full jobs of the two copies did not stream their weights at the same time");
+     check_last_job(WEST, tag_west[1], "LAST_JOB after two jobs");
+     check_last_job(EAST, tag_east[1], "LAST_JOB after two jobs");
++
++    // Clears of each copy's count on its own, and a low halfword write that changes nothing
++    clear_job_count(WEST, REG_LAST_JOB + 12'd2, BYTE, 32'hffff_ffff);
++    check_last_job(WEST, tag_west[1], "u_west after a byte 2 write to LAST_JOB");
++    check_last_job(EAST, tag_east[1], "u_east after a clear on u_west");
++    ahb_expect(EAST, REG_LAST_JOB, 1'b1, HALF, 32'hffff_ffff, OKAY, "LAST_JOB low halfword write", data);
++    check_last_job(EAST, tag_east[1], "u_east after a low halfword write to LAST_JOB");
++    clear_job_count(EAST, REG_LAST_JOB, WORD, 32'h0);
++    check_last_job(EAST, tag_east[1], "u_east after a word write to LAST_JOB");
++    check_last_job(WEST, tag_west[1], "u_west after a clear on u_east");
+     for (int side = 0; side < 2; side++) begin
+       reg_expect(side, REG_CREDIT, 32'h0, "CREDIT after two jobs");
+       reg_expect(side, REG_STATUS, status_word(1'b0, 0, 0), "STATUS after two jobs");
 --- a/scripts/reset_x_tb.sv
 +++ b/scripts/reset_x_tb.sv
 @@ -123,7 +123,7 @@
