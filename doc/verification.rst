@@ -118,8 +118,49 @@ run meant for them: an inverted link bit, a two-stage pass-through, chain valid 
 high, and the two ``irq`` outputs swapped. Mutants, coverage and gate-level runs of the pair come from
 ``signoff run signoff/bfw_pair.toml`` and have not been judged apart from it.
 
+ECO 1 benches
+-------------
+
+ECO 1 (``ID`` version 2, release 1.2) changes ``bfw_regs`` only, and its bench change is a patch as
+well (``eco/eco1/tb.patch``), which ``make eco1-src`` applies to a copy of ``tb/`` under
+``build/eco1/src`` beside the patched RTL. The patched benches keep their twelve and four runs, and
+``signoff/bfw_eco1.toml`` and ``signoff/bfw_pair_eco1.toml`` run them. The new checks are these:
+
+- ``ahb``: byte writes to bytes 2 and 3, an upper halfword write and a word write each clear the job
+  count, with jobs run in between to raise it again. With an error shown in ``LAST_JOB``, byte 0,
+  byte 1 and lower halfword writes change nothing, and a word write clears only the count. Misaligned
+  and oversized writes get ERROR. ``ID`` is read with every size.
+- ``ready`` (both seeds): ``LAST_JOB`` writes of every size and offset while weights stream under
+  random ``wt_ready``, followed by the bench's count model.
+- ``config``: the last weight beat of each of 52 small jobs is held and released a chosen number of
+  ``clk`` edges after the address phase of a ``LAST_JOB`` clear or an ``IRQ_STATUS`` clear of the
+  done bit. After each one the count must be 0 or 1, and one fixed delay must explain every outcome.
+  A kept job that ended within one ``clk`` period of the latest lost one met the write in its own
+  cycle, and the run fails if none did. It prints ``job ends in the cycle of the write: 6 LAST_JOB
+  clears (count 1), 6 IRQ_STATUS clears``.
+- Pair ``jobs``: a byte 2 clear of ``u_west`` and a word clear of ``u_east``, each checked on both
+  copies, and a lower halfword write to ``u_east`` that changes nothing.
+
+On the patched copy, all twelve block runs pass in about 4.9 s together (``config`` went from 0.27 s
+to 1.14 s), and the four pair runs pass. Mutants of the patched copy: 28 of 30 over all modules and
+16 of 20 in control logic with the fixed draw, whose one mutant in ``bfw_regs`` is caught. Another
+draw (``--seed 2``) caught 27 of 30 and 17 of 20, with all five of its ``bfw_regs`` mutants caught.
+Coverage: 99.6% of lines and 98.6% of branches, and the only miss in ``bfw_regs`` is the unreachable
+default of the read-value case. Seven faulty copies of the patched ``bfw_regs`` were each caught: the
+clear winning over a job end in its cycle, the count advancing instead, the clear ignored, bytes 0 and
+1 clearing too, only byte 2 clearing, the clear also resetting the other fields, and the old ``ID``.
+
 Not checked
 -----------
+
+- The same-cycle check of ECO 1 takes an ``IRQ_STATUS`` write and a ``LAST_JOB`` write to act at the
+  same delay after their address phases. That holds for this slave but is not a stated rule, and it
+  holds only in zero-delay simulation. The count's wrap at 65,535 jobs, and a clear in the cycle of a
+  job that ends both done and in error, are not run.
+- ``doc/interface.rst`` says that ``LAST_JOB`` is updated in the cycle in which the last weight beat
+  is taken. In the RTL the job-done event comes from the sequencer's done state, which follows the
+  end of the stream, so the count changes a few ``clk`` cycles after that handshake. No run can tell
+  the two apart through the AHB port, and the text has not been corrected.
 
 - ``JOB_CFG`` or ``ALPHA`` written in the very cycle of a job start, and an ``IRQ_STATUS`` clear in
   the cycle of an event: their timing cannot be set from the pins.
