@@ -52,7 +52,7 @@ ECO1_LOGS = $(ECO1_FLOW)/logs/asap7/bfw/base
 ECO1_LIBERTY = $(sort $(wildcard $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,LVT SLVT,\
                $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))))
 
-.PHONY: eco1-cone eco1-place eco1-route eco1 eco1-steps eco1-place-steps
+.PHONY: eco1-cone eco1-place eco1-route eco1 eco1-steps eco1-place-steps eco1-route-steps
 
 eco1-cone: eco1-synth final
 	$(STAMP) $(ECO1_STAMPS)/cone --inputs $(ECO1_RELEASE_SYNTH) $(ECO1_SYNTH) $(ECO1_START) $(ECO1_DIR)/cone.py \
@@ -73,11 +73,21 @@ eco1-place-steps:
 	cp $(FLOW_RESULTS)/6_final.spef $(ECO1_RUN)/eco1_start.spef
 	ECO1_EDITS=$(ECO1_RUN)/eco1/edits.tcl $(ECO1_ORFS) run RUN_SCRIPT=$(ECO1_DIR)/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1
 
-# Routing of the changed nets alone, by the release flow's ECO routing (flow/eco_route.tcl)
+# Routing of the changed nets alone, by the release flow's ECO routing (flow/eco_route.tcl). If detailed
+# routing stops on DRT-1231, the nets of the cells that it names are routed again too (ECO_REROUTE=pins).
+# The release flow's last fallback, every net on new guides, is left out: it would change the routing
+# that the ECO keeps.
+ECO1_ROUTE = $(ECO1_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl
+
 eco1-route: eco1-place
 	$(STAMP) $(ECO1_STAMPS)/route --inputs $(ECO1_STAMPS)/place $(FLOW_ROOT)/flow/eco_route.tcl \
-	  $(FLOW_ROOT)/flow/pre_global_route.tcl --outputs $(ECO1_RUN)/5_4_eco.odb -- \
-	  $(FLOW_SELF) flow-eco-route BFW_BUILD=$(ECO1_FLOW) ECO_REROUTE=changed
+	  $(FLOW_ROOT)/flow/pre_global_route.tcl --outputs $(ECO1_RUN)/5_4_eco.odb -- $(FLOW_SELF) eco1-route-steps
+
+eco1-route-steps:
+	rm -f $(ECO1_RUN)/5_4_eco.odb $(ECO1_LOGS)/5_4_eco_route_pins.log
+	$(ECO1_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route ECO_REROUTE=changed || \
+	  { grep -q 'DRT-1231' $(ECO1_LOGS)/5_4_eco_route.log && \
+	    $(ECO1_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_pins ECO_REROUTE=pins ECO_FAILED_LOG=$(ECO1_LOGS)/5_4_eco_route.log; }
 
 # Extraction, final report and GDS, as the release flow finishes
 eco1: eco1-route
