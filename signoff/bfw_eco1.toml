@@ -19,6 +19,29 @@ gds = "$results/6_final.gds"
 start = "$release/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
+# The ECO's own targets, from the size of the patch: 100 cells rebuild the 18 changed register inputs
+# (eco/eco1/cone.py on release 1.1's database), and the gates of the old cones that are left without
+# loads go. The router may move some neighbours of the 178 changed nets, so twice their number is allowed.
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 60
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 360
+
 # Macro models: the kit's fakeram model ORs writes and fakeram7_256x32 ships a stub
 [[macro]]
 name = "fakeram_256x64"

@@ -103,7 +103,7 @@ eco1-steps:
 ECO1_HANDOFF = $(ECO1_BUILD)/handoff/bfw
 ECO1_PAIR = $(ECO1_BUILD)/flow/bfw_pair
 
-.PHONY: eco1-handoff eco1-pair eco1-check-reset-x eco1-check-reset-x-misses signoff-eco1
+.PHONY: eco1-handoff eco1-pair eco1-check-reset-x eco1-check-reset-x-misses eco1-checks signoff-eco1
 
 eco1-handoff: eco1
 	$(FLOW_SELF) handoff HANDOFF_OUT=$(ECO1_HANDOFF) HANDOFF_BLOCK=$(ECO1_RUN)
@@ -146,6 +146,13 @@ ECO1_CHECK_FILES = CHECKS_BUILD=$(ECO1_BUILD)/checks SCAN_ODB=$(ECO1_RUN)/6_fina
 ECO1_CHECKS = eco1-check-reset-x eco1-check-reset-x-misses check-vt check-vt-misses check-clock \
               check-clock-misses check-scan check-scan-misses pair-checks pair-checks-misses
 
+eco1-checks:
+	status=0; \
+	for check in $(ECO1_CHECKS); do \
+	  $(FLOW_SELF) $$check $(ECO1_CHECK_FILES) || { echo "eco1-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # ECO 1 from release 1.1's routed database to sign-off of the block and the pair, then the own checks.
 # Every step runs, and the target fails at the end if any of them failed.
 signoff-eco1:
@@ -153,7 +160,5 @@ signoff-eco1:
 	status=0; \
 	$(SIGNOFF) run signoff/bfw_eco1.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/bfw_pair_eco1.toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in $(ECO1_CHECKS); do \
-	  $(FLOW_SELF) $$check $(ECO1_CHECK_FILES) || { echo "signoff-eco1: $$check failed"; status=1; }; \
-	done; \
+	$(FLOW_SELF) eco1-checks || status=1; \
 	exit $$status

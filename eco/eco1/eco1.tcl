@@ -101,7 +101,7 @@ while {[llength $queue] > 0} {
 }
 puts "eco1: [llength $removed] cells removed as dead"
 
-# New cells start at the centre of the pins that they connect to, inputs first, then legalize with
+# New cells start at the centre of their inputs' drivers and their output's loads, then legalize with
 # every other cell locked.
 set added_names [dict create]
 foreach inst $::eco1_added {
@@ -115,9 +115,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set output [$iterm isOutputSignal]
       foreach other [$net getITerms] {
         set peer [$other getInst]
         if {$peer eq $inst} continue
+        # An input counts its driver only, so that a net with many loads does not pull the cell away
+        if {!$output && ![$other isOutputSignal]} continue
         if {[dict exists $added_names [$peer getName]] && [$peer getPlacementStatus] ne "PLACED"} continue
         lassign [$other getAvgXY] found x y
         if {!$found} {

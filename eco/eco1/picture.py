@@ -109,12 +109,12 @@ def draw(data, png_path, title):
     outline(cx0, cy0, cx1, cy1, 0.4)
     outline(*zoomed([cx0, cy0, cx1, cy1]), 0.6)
     legend_y = die_y0 - 12.0
-    for index, (name, label, colour) in enumerate((("added", "cells added", ADDED),
-                                                   ("removed", "cells removed (start database)", REMOVED),
-                                                   ("cell", "other cells", CELL), ("macro", "SRAM", MACRO))):
-        x = die_x0 + index * 110.0
+    x = die_x0
+    for name, label, colour in (("added", "cells added", ADDED), ("removed", "cells removed", REMOVED),
+                                ("cell", "other cells", CELL), ("macro", "SRAM", MACRO)):
         top.shapes(layer(name, colour)).insert(kdb.DBox(x, legend_y - 2.5, x + 5.0, legend_y + 2.5))
         text(label, x + 7.0, legend_y)
+        x += 30.0 + 6.0 * len(label)
     if title:
         text(title, die_x0, max(die_y1, zoomed([cx0, cy0, cx1, cy1])[3]) + 10.0)
     right = zoomed([cx0, cy0, cx1, cy1])[2]
