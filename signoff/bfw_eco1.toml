@@ -18,6 +18,16 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$release/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  "_104081_", "_104095_", "_104096_", "_104097_", "_104098_", "_104099_", "_104100_", "_104101_",
+  "_104102_", "_104103_", "_104104_", "_104105_", "_104106_", "_104107_", "_104108_", "_104109_",
+  "_104110_", "_104111_", "_104112_", "_104113_", "_104114_", "_104115_", "_104116_", "_104117_",
+  "_104118_", "_104119_", "_104120_", "_104121_", "_104122_", "_104123_", "_104125_", "_104126_",
+  "_104127_", "_104128_", "_104129_", "_104130_", "_104131_", "_104132_", "_104133_", "_104134_",
+  "_104135_", "_104136_", "_104137_", "_104138_", "_104139_", "_104140_", "_104141_", "_104142_",
+  "_104143_", "_104144_", "_104146_", "_104148_", "_104149_", "_138266_", "_138267_"
+]
+reason = "gates of the 18 old register-input cones that the ECO left without loads, removed as dead (runs/r27_eco1.rst)"
 
 # The ECO's own targets, from the size of the patch: 100 cells rebuild the 18 changed register inputs
 # (eco/eco1/cone.py on release 1.1's database), and the gates of the old cones that are left without
