@@ -13,6 +13,25 @@ clone with ``make signoff`` and gave SIGNOFF PASS at ``bfw`` and ``bfw_pair``, a
 runs, unless another run is named. Every figure below can move with the next routed database, so
 rebuild the hand-off with ``make handoff`` when it does.
 
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2 is ECO 1 on release 1.1's routed block: ``ID`` reads 0x4246_5702, and a write to bytes 2
+or 3 of ``LAST_JOB`` clears the job count (``doc/interface.rst``). The ECO rebuilds 18 register inputs
+of ``u_regs`` on the north side with new cells, placed with every other cell locked, and routes only
+the nets that it changed. For the top this means:
+
+- New views: ``make eco1-handoff`` writes the same set of files as ``make handoff`` into
+  ``build/eco1/handoff/bfw`` from the ECO's database, and the top must take all of them, since the
+  netlist, SPEF, GDS and Liberty models change.
+- Unchanged: the outline, the pins (shapes, layers and order), the clock tree and the place of every
+  cell of release 1.1. ``signoff/bfw_eco1.toml`` keeps all of them in its frozen check against
+  release 1.1's database, so the clock arrival, power and port budgets below are to hold for release
+  1.2 within the figures given, once its sign-off has run.
+
+The release 1.2 views have not been written yet: the ECO's routing stopped in run r27, before its
+final database, so every figure in these notes is still release 1.1's (r26).
+
 Hand-off files
 --------------
 

@@ -313,3 +313,15 @@ r17's before it (renewed with ``--record --only`` after that run), r12's before 
      - 0 after each ECO round
      - 75,671
      - 16,665
+   * - `r27 <r27_eco1.rst>`_
+     - 8e6948b, and the ECO 1 patch
+     - ``make final`` from a clean clone of 7d3c0e9 (release 1.1's flow, about 5 hours on 12 threads
+       here), then the ECO 1 stages on its ``6_final.odb``: 18 register inputs rebuilt with 100
+       cells, 55 gates removed, 178 nets changed; the ECO's routing stopped twice on ``DRT-1231``
+     - +4.7 (release 1.1's extraction and placement estimates, after the ECO's placement)
+     - 0
+     - +14.0 (same)
+     - 0
+     - release 1.1: 0; ECO: stopped
+     - 75,671 (release 1.1)
+     - 16,665

@@ -14,6 +14,47 @@ top-level instance that they belong to, and the eight SRAMs are grey. The chain 
 leaves on the east at the same heights, the weights leave on the south, and AHB-Lite, clocks, resets
 and scan are on the north. The routed pictures are `runs/img/r26_bfw.png` and `runs/img/r26_pair.png`.*
 
+## Release 1.2 (ECO 1)
+
+Release 1.2 is functional ECO 1 on release 1.1's routed block: a write to `LAST_JOB` that addresses
+byte 2 or 3 clears the job count, and `ID` reads 0x4246_5702 (`doc/interface.rst`). The base RTL,
+benches and flow scripts stay as release 1.1 has them, so `make` still rebuilds release 1.1 exactly.
+The change is `eco/eco1/`: an RTL patch and a bench patch, which `make eco1-src` applies to a copy in
+`build/eco1/src`, and the ECO stages on release 1.1's `6_final.odb`:
+
+- `eco1-synth`: the patched copy synthesized with release 1.1's synthesis settings.
+- `eco1-cone` (`cone.py`): yosys proves which of u_regs' 300 register inputs changed function,
+  comparing the two netlists' cones cut at registers, macros and ports (18 changed: `done_count_q`
+  and `ack_rdata[1:0]`), and writes the cells that rebuild those 18 cones in the database. A net of
+  the new cone whose structure and driver the database already holds is reused.
+- `eco1-place` (`eco1.tcl`): the cells go in, the old cones' gates left without loads come out, and
+  detailed placement moves only the new cells, every start cell locked. Fill is taken out first and
+  put back wherever no new cell landed.
+- `eco1-route`: the release flow's ECO routing (`flow/eco_route.tcl`) for the changed nets alone;
+  every other net keeps its wires. `eco1` then extracts and writes the GDS as the release flow does.
+- `eco1-handoff` and `eco1-pair`: the hand-off views from the ECO's database, and the pair built from
+  them; `signoff-eco1` runs `signoff` on `signoff/bfw_eco1.toml` and `signoff/bfw_pair_eco1.toml`
+  and the own checks on the ECO's block. `make signoff` runs release 1.1's sign-off and then this.
+
+Release 1.2 is **not signed off, and not yet built**: in run r27 (`runs/r27_eco1.rst`) the ECO's
+routing stopped twice on `DRT-1231`. What has run, on r27's rebuild of release 1.1:
+
+- The patched benches pass all twelve block runs and the four pair runs (`make eco1-bench` in CI).
+  On the patched copy, `signoff` mutants catch 28 of 30 and 16 of 20 in control logic, and coverage
+  reaches 99.6% of lines and 98.6% of branches (`doc/verification.rst`).
+- `eco1-cone`: 18 of 300 register inputs of u_regs changed, 282 proved unchanged; 100 cells added.
+- `eco1-place`: 55 gates removed as dead, 178 nets changed, every start cell in place; on release
+  1.1's extraction and placement estimates, setup +4.7 ps and hold +14.0 ps overall, and +541.6 ps
+  and +27.1 ps at the 18 changed inputs.
+- `eco1-route`: the changed nets' routing stopped on a pin without an access point, at the scan input
+  of a lane register that the ECO does not touch, and again after that register's nets were added.
+- On a trial from r27's detailed routing (placement only), `signoff` proved the ECO's netlist equal to
+  the patched RTL's synthesis (equiv 6 of 6) and to the patched RTL (rtl 7 of 7), and the frozen
+  check failed only on the 55 removed gates, which `signoff/bfw_eco1.toml` now lists.
+
+The ECO's targets stand as goals in `signoff/bfw_eco1.toml`: at most 100 cells added, 60 removed,
+none resized or moved, and 360 nets routed again.
+
 ## Release 1.1 (signed off)
 
 Release 1.1 is commit d7e9a15 (RTL 8e6948b). Run r26 (`runs/r26_release.rst`) built it with one
@@ -83,6 +124,7 @@ and constrain four instances in a row.
 | `flow/` | ORFS configuration, floorplan generator, Tcl hooks by stage, scan insertion |
 | `scripts/` | own checks (floorplan and scan targets, reset X, scan shift, SLVT share, clock tree) and the layout pictures |
 | `signoff/` | sign-off configuration and the locked limits |
+| `eco/eco1/` | ECO 1 (release 1.2): RTL and bench patches, the cone proof and rebuild (`cone.py`), the placement stage (`eco1.tcl`), its make targets (`eco1.mk`) and the layout picture of the change |
 | `runs/` | run table and records |
 
 ## Building and testing
@@ -95,7 +137,9 @@ The test command, which CI runs from `.ci/run`:
 
     make ci
 
-It runs the model's self-test and the case check, the bench, mutants and coverage through `signoff`,
+It runs the model's self-test and the case check, the bench, the ECO 1 copy's bench
+(`make eco1-bench`: `signoff run signoff/bfw_eco1.toml --only design,bench` on the patched copy),
+mutants and coverage through `signoff`,
 and the flow of `bfw` through global placement with `signoff run --early` on the placed database and
 `scripts/check_floorplan.py`; then it writes views of the placed block and runs the pair's flow to its
 placed database with `signoff run --early` on it.
@@ -134,3 +178,11 @@ Both levels are signed off (release 1.1, run r26). These weaknesses remain.
 - Detailed routing and the two ECO rounds, each of which routes again in detail, took 1 h 58 min of
   the 3 h 39 min of `make signoff` (r26).
 - Placed cells are far above the 50,000 that the requirements expect (see run r01).
+- Release 1.2 (ECO 1) has not yet had its single run from a clean checkout: run r27 rebuilt release
+  1.1 with the release flow and then ran the ECO stages on that build, from a later commit
+  (`runs/r27_eco1.rst`). The release 1.1 database of r27 was not compared with r26's, whose digests
+  were not kept. On this machine release 1.1's flow alone took about five hours at 12 threads, so the
+  whole `make signoff`, with the ECO, takes longer than one working session.
+- The ECO's routing of its changed nets stopped on `DRT-1231` at the scan input of a lane register
+  that the ECO does not touch, as r19 and r21 did, and went on by routing that cell's nets again too
+  (`ECO_REROUTE=pins`), which took a second detailed routing from the start.
