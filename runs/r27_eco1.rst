@@ -124,18 +124,27 @@ another register of the same lane:
     [ERROR DRT-1231] Pin gen_lane\[2\].u_lane.acc_im_q\[17\]$_DFF_P_/SI does not have access point
 
 Each attempt took 35 to 40 minutes here. The two registers are outside the cones that the ECO
-changed, and their scan inputs were routed in release 1.1. The diagnosis, not yet tried, is that in
-an incremental run the router works out pin access only for the cells on the nets that it was given,
-and later rips up a neighbour's net to clear a violation, whose pins then have no access point. r19
-and r21 stopped the same way, and the release flow's answer, every signal net routed again along its
-kept guide, would change the routing that the ECO must keep. A third attempt with the nets of both
-registers was started at 01:35 and was stopped with the session, unfinished. The next step is to
-compute pin access for every cell before the incremental routing, or to give the router the nets of
-every cell near the new ones, and to judge it on the same legalized database.
+changed, and their scan inputs were routed in release 1.1. A third attempt, by hand (``pins`` with
+both failed logs as ``ECO_FAILED_LOG``, 187 nets, among them the clock leaf nets of the two
+registers), routed to 0 violations in 40 minutes, 01:35 to 02:14, with 587,205 um of wire
+(release 1.1: 586,093 um in r26):
 
-So r27 has no routed ECO database, and neither the ECO's sign-off, its hand-off views, the pair built
-from them nor the own checks on the ECO's block have run. The figures above are the ECO's placement
-and its estimates, and the logic and layout checks of the trial below.
+::
+
+    eco_route: 178 nets changed, 187 nets routed again (pins), wires of 87 destroyed
+    violations by iteration: 568, 140, 152, 1, 1, 0
+    eco_route: written .../5_4_eco.odb (pins)
+
+The make target does not yet take more than one failed log, so ``make eco1`` still stops after its
+second attempt. The likely cause is that an incremental run works out pin access only for the cells
+on the nets that it was given, and later rips up a neighbour's net to clear a violation, whose pins
+then have no access point. r19 and r21 stopped the same way. The release flow's answer, every signal
+net routed again along its kept guide, would change the routing that the ECO must keep.
+
+The third attempt's database was written too late in the session for the final report, extraction,
+the ECO's sign-off, its hand-off views, the pair and the own checks on the ECO's block, and none of
+them has run. The figures above are the ECO's placement and its estimates, the routing's own counts,
+and the logic and layout checks of the trial below.
 
 Trials
 ------
