@@ -124,7 +124,7 @@ another register of the same lane:
     [ERROR DRT-1231] Pin gen_lane\[2\].u_lane.acc_im_q\[17\]$_DFF_P_/SI does not have access point
 
 Each attempt took 35 to 40 minutes here. The two registers are outside the cones that the ECO
-changed, and their scan inputs were routed in release 1.1. A third attempt, by hand (``pins`` with
+changed, and their scan inputs were routed in release 1.1. A third attempt, outside the make target (``pins`` with
 both failed logs as ``ECO_FAILED_LOG``, 187 nets, among them the clock leaf nets of the two
 registers), routed to 0 violations in 40 minutes, 01:35 to 02:14, with 587,205 um of wire
 (release 1.1: 586,093 um in r26):
@@ -141,9 +141,8 @@ on the nets that it was given, and later rips up a neighbour's net to clear a vi
 then have no access point. r19 and r21 stopped the same way. The release flow's answer, every signal
 net routed again along its kept guide, would change the routing that the ECO must keep.
 
-The third attempt's database was written too late in the session for the final report, extraction,
-the ECO's sign-off, its hand-off views, the pair and the own checks on the ECO's block, and none of
-them has run. The figures above are the ECO's placement and its estimates, the routing's own counts,
+The final report, extraction, the ECO's sign-off, its hand-off views, the pair and the own checks on
+the ECO's block have not run on the third attempt's database. The figures above are the ECO's placement and its estimates, the routing's own counts,
 and the logic and layout checks of the trial below.
 
 Trials

@@ -37,7 +37,7 @@ The change is `eco/eco1/`: an RTL patch and a bench patch, which `make eco1-src`
   and the own checks on the ECO's block. `make signoff` runs release 1.1's sign-off and then this.
 
 Release 1.2 is **not signed off**: in run r27 (`runs/r27_eco1.rst`) the ECO's routing stopped twice
-on `DRT-1231`, and a third attempt by hand routed to 0 violations too late for its final report and
+on `DRT-1231`, and a third attempt outside the make target routed to 0 violations too late for its final report and
 sign-off. What has run, on r27's rebuild of release 1.1:
 
 - The patched benches pass all twelve block runs and the four pair runs (`make eco1-bench` in CI).
@@ -49,7 +49,7 @@ sign-off. What has run, on r27's rebuild of release 1.1:
   and +27.1 ps at the 18 changed inputs.
 - `eco1-route`: the changed nets' routing stopped on a pin without an access point, at the scan input
   of a lane register that the ECO does not touch, and again, at another, after the first register's
-  nets were added. With the nets of both registers too (187 nets, by hand) it routed to 0 violations.
+  nets were added. With the nets of both registers too (187 nets, outside the make target) it routed to 0 violations.
   `make eco1` does not yet take that third step.
 - On a trial from r27's detailed routing (placement only), `signoff` proved the ECO's netlist equal to
   the patched RTL's synthesis (equiv 6 of 6) and to the patched RTL (rtl 7 of 7), and the frozen
@@ -185,7 +185,7 @@ Both levels are signed off (release 1.1, run r26). These weaknesses remain.
   1.1 with the release flow and then ran the ECO stages on that build, from a later commit
   (`runs/r27_eco1.rst`). The release 1.1 database of r27 was not compared with r26's, whose digests
   were not kept. On this machine release 1.1's flow alone took about five hours at 12 threads, so the
-  whole `make signoff`, with the ECO, takes longer than one working session.
+  whole `make signoff`, with the ECO, is expected to take more than six hours here.
 - The ECO's routing of its changed nets stopped on `DRT-1231` at the scan inputs of two lane
   registers that the ECO does not touch, as r19 and r21 did, one after the other; each retry is a
   whole detailed routing (35 to 40 minutes here). Routing those cells' nets again too gave 0
