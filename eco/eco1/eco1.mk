@@ -74,20 +74,33 @@ eco1-place-steps:
 	ECO1_EDITS=$(ECO1_RUN)/eco1/edits.tcl $(ECO1_ORFS) run RUN_SCRIPT=$(ECO1_DIR)/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1
 
 # Routing of the changed nets alone, by the release flow's ECO routing (flow/eco_route.tcl). If detailed
-# routing stops on DRT-1231, the nets of the cells that it names are routed again too (ECO_REROUTE=pins).
+# routing stops on DRT-1231 (a pin without access point, at a cell that the ECO did not touch), the nets
+# of every cell that any failed attempt named are routed again too (ECO_REROUTE=pins, with the failed
+# attempts' logs joined in 5_4_eco_route_failed.log), in a fresh session from 5_4_eco_legal.odb each
+# time, up to ECO1_ROUTE_TRIES attempts in all. Each attempt names a new cell: on release 1.1's block
+# (r27) the first two attempts stopped at one lane register each, and the third, with both, routed.
 # The release flow's last fallback, every net on new guides, is left out: it would change the routing
-# that the ECO keeps.
+# that the ECO keeps. A stop for any other reason, or a DRT-1231 at the last attempt, fails the stage.
 ECO1_ROUTE = $(ECO1_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl
+ECO1_ROUTE_TRIES = 5
+ECO1_FAILED = $(ECO1_LOGS)/5_4_eco_route_failed.log
 
 eco1-route: eco1-place
 	$(STAMP) $(ECO1_STAMPS)/route --inputs $(ECO1_STAMPS)/place $(FLOW_ROOT)/flow/eco_route.tcl \
 	  $(FLOW_ROOT)/flow/pre_global_route.tcl --outputs $(ECO1_RUN)/5_4_eco.odb -- $(FLOW_SELF) eco1-route-steps
 
 eco1-route-steps:
-	rm -f $(ECO1_RUN)/5_4_eco.odb $(ECO1_LOGS)/5_4_eco_route_pins.log
-	$(ECO1_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route ECO_REROUTE=changed || \
-	  { grep -q 'DRT-1231' $(ECO1_LOGS)/5_4_eco_route.log && \
-	    $(ECO1_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_pins ECO_REROUTE=pins ECO_FAILED_LOG=$(ECO1_LOGS)/5_4_eco_route.log; }
+	rm -f $(ECO1_RUN)/5_4_eco.odb $(ECO1_LOGS)/5_4_eco_route*.log
+	$(ECO1_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route ECO_REROUTE=changed && exit 0; \
+	stem=5_4_eco_route; \
+	for try in $$(seq 2 $(ECO1_ROUTE_TRIES)); do \
+	  grep -q 'DRT-1231' $(ECO1_LOGS)/$$stem.log || { echo "eco1-route: $$stem stopped without DRT-1231"; exit 1; }; \
+	  grep 'DRT-1231' $(ECO1_LOGS)/$$stem.log >> $(ECO1_FAILED); \
+	  stem=5_4_eco_route_pins$$try; \
+	  echo "eco1-route: attempt $$try routes the nets of the cells in $(ECO1_FAILED):"; cat $(ECO1_FAILED); \
+	  $(ECO1_ROUTE) RUN_LOG_NAME_STEM=$$stem ECO_REROUTE=pins ECO_FAILED_LOG=$(ECO1_FAILED) && exit 0; \
+	done; \
+	echo "eco1-route: no attempt of $(ECO1_ROUTE_TRIES) routed"; exit 1
 
 # Extraction, final report and GDS, as the release flow finishes
 eco1: eco1-route
