@@ -223,8 +223,9 @@ three ``hclk`` cycles.
 Events
 ~~~~~~
 
-- Job done: set when the last weight beat of a job is taken. ``LAST_JOB`` is updated in the same
-  cycle.
+- Job done: set at the second ``clk`` edge after the edge that takes the last weight beat of a job
+  (the weight port registers the end of the stream, and the sequencer's done state follows it).
+  ``LAST_JOB`` is updated at the same edge.
 - Job error: set when an open job fails (see the specification). ``LAST_JOB`` gets the tag, the error
   bit and the cause.
 - No credit: set when an owned snapshot after a gap finds no credit.

@@ -157,10 +157,9 @@ Not checked
   same delay after their address phases. That holds for this slave but is not a stated rule, and it
   holds only in zero-delay simulation. The count's wrap at 65,535 jobs, and a clear in the cycle of a
   job that ends both done and in error, are not run.
-- ``doc/interface.rst`` says that ``LAST_JOB`` is updated in the cycle in which the last weight beat
-  is taken. In the RTL the job-done event comes from the sequencer's done state, which follows the
-  end of the stream, so the count changes a few ``clk`` cycles after that handshake. No run can tell
-  the two apart through the AHB port, and the text has not been corrected.
+- When the job-done event and ``LAST_JOB`` change after the last weight beat (the second ``clk`` edge
+  after the edge that takes it, as ``doc/interface.rst`` gives it from reading ``bfw_wout`` and
+  ``bfw_seq``) is not measured: no run checks that delay.
 
 - ``JOB_CFG`` or ``ALPHA`` written in the very cycle of a job start, and an ``IRQ_STATUS`` clear in
   the cycle of an event: their timing cannot be set from the pins.
