@@ -10,7 +10,8 @@ SRAM views with their 10% derate, so timing through the SRAMs is an estimate.
 ``signoff.csv`` is written by ``signoff run --record``: the main figures of the last recorded run of
 each level, which the check ``record`` compares later runs against: r24's block figures since that run
 (renewed with ``--record --only slack,routing`` and ``--only constrained`` after its resumed run),
-r17's before it (renewed with ``--record --only`` after that run), r12's before that.
+r17's before it (renewed with ``--record --only`` after that run), r12's before that. The ``bfw_eco1`` and
+``bfw_pair_eco1`` rows are r27's, from the first sign-off runs of ECO 1.
 
 .. list-table::
    :header-rows: 1
@@ -316,12 +317,24 @@ r17's before it (renewed with ``--record --only`` after that run), r12's before 
    * - `r27 <r27_eco1.rst>`_
      - 8e6948b, and the ECO 1 patch
      - ``make final`` from a clean clone of 7d3c0e9 (release 1.1's flow, about 5 hours on 12 threads
-       here), then the ECO 1 stages on its ``6_final.odb``: 18 register inputs rebuilt with 100
-       cells, 55 gates removed, 178 nets changed; the ECO's routing stopped twice on ``DRT-1231``
-     - +4.7 (release 1.1's extraction and placement estimates, after the ECO's placement)
+       here), then, from 4e8e183 on that build, ``make signoff-eco1``: 18 register inputs rebuilt
+       with 100 cells, 55 gates removed; routing in three attempts (two ``DRT-1231`` stops); SIGNOFF
+       PASS at ``bfw_eco1`` and ``bfw_pair_eco1``
+     - +5.1 (signoff, SS; release 1.1 on the same build +4.7)
      - 0
-     - +14.0 (same)
+     - +14.0 (signoff, FF)
      - 0
-     - release 1.1: 0; ECO: stopped
-     - 75,671 (release 1.1)
+     - 0
+     - 75,238 (patched synthesis; placed: release 1.1's + 100 - 55)
+     - 16,665 (release 1.1)
+   * - `r28 <r28_clean.rst>`_
+     - 8e6948b, and the ECO 1 patch
+     - ``make signoff`` from a clean clone of 4e8e183: held, stopped and resumed during its release
+       detailed routing; not finished
+     - not yet
+     - not yet
+     - not yet
+     - 0
+     - not yet
+     - 75,671
      - 16,665

@@ -99,8 +99,8 @@ shows the 100 added cells in red and the 55 removed ones in blue, at the north e
 with the area of the change enlarged on the right. A few new cells sit further south-east, since each
 starts between its inputs' drivers and its loads.
 
-Routing stopped
----------------
+Routing
+-------
 
 ``flow/eco_route.tcl`` (``ECO_REROUTE=changed``) destroyed the wires of the 78 old nets among the 178
 and routed the 178 in detail. The router's first pass left 519 violations, its second 132, and 21 s
@@ -123,11 +123,10 @@ another register of the same lane:
     [INFO DRT-0199]   Number of violations = 550.
     [ERROR DRT-1231] Pin gen_lane\[2\].u_lane.acc_im_q\[17\]$_DFF_P_/SI does not have access point
 
-Each attempt took 35 to 40 minutes here. The two registers are outside the cones that the ECO
-changed, and their scan inputs were routed in release 1.1. A third attempt, outside the make target (``pins`` with
-both failed logs as ``ECO_FAILED_LOG``, 187 nets, among them the clock leaf nets of the two
-registers), routed to 0 violations in 40 minutes, 01:35 to 02:14, with 587,205 um of wire
-(release 1.1: 586,093 um in r26):
+The two registers are outside the cones that the ECO changed, and their scan inputs were routed in
+release 1.1. A third attempt, first run by hand in the session of the release rebuild (``pins`` with
+both failed logs, 187 nets, among them the clock leaf nets of the two registers), routed to 0
+violations in 40 minutes with 587,205 um of wire (release 1.1: 586,093 um in r26):
 
 ::
 
@@ -135,15 +134,139 @@ registers), routed to 0 violations in 40 minutes, 01:35 to 02:14, with 587,205 u
     violations by iteration: 568, 140, 152, 1, 1, 0
     eco_route: written .../5_4_eco.odb (pins)
 
-The make target does not yet take more than one failed log, so ``make eco1`` still stops after its
-second attempt. The likely cause is that an incremental run works out pin access only for the cells
-on the nets that it was given, and later rips up a neighbour's net to clear a violation, whose pins
-then have no access point. r19 and r21 stopped the same way. The release flow's answer, every signal
-net routed again along its kept guide, would change the routing that the ECO must keep.
+``eco1-route`` now repeats the ``pins`` attempt with the ``DRT-1231`` lines of every failed attempt
+joined in ``5_4_eco_route_failed.log``, up to five attempts, each in a fresh session from
+``5_4_eco_legal.odb`` (commit 4e8e183). The likely cause of the stops is that an incremental run
+works out pin access only for the cells on the nets that it was given, and later rips up a
+neighbour's net to clear a violation, whose pins then have no access point; r19 and r21 stopped the
+same way. The release flow's answer, every signal net routed again along its kept guide, would
+change the routing that the ECO must keep.
 
-The final report, extraction, the ECO's sign-off, its hand-off views, the pair and the own checks on
-the ECO's block have not run on the third attempt's database. The figures above are the ECO's placement and its estimates, the routing's own counts,
-and the logic and layout checks of the trial below.
+Continued from the kept build
+-----------------------------
+
+In the next session the clone in ``/work/r27`` was moved forward to 4e8e183, with r27's build
+folder as it was, and ``make signoff-eco1 FLOW_CORES=12 SIGNOFF_CORES="12 --record"`` ran from
+02:30 UTC. Synthesis, cone and placement stamps were up to date, so the stages ran from routing on.
+The make target made the three attempts on its own, each in about 40 minutes with other runs beside
+it, with the same violation counts as above, and its ``5_4_eco.odb`` is byte for byte the hand-run
+third attempt's (SHA-1 fdae5f18ca358ccb1000b8493c716a809a9ef3eb), so routing repeats exactly at 12
+threads:
+
+::
+
+    5_4_eco_route        02:31 to 03:11   519, 132, DRT-1231 (base_im_q[36])
+    5_4_eco_route_pins2  03:11 to 03:51   550, 140, DRT-1231 (acc_im_q[17])
+    5_4_eco_route_pins3  03:51 to 04:32   568, 140, 152, 1, 1, 0
+
+The final report, GDS (SHA-1 a1bfd7fe0e254a793bdc9309509481c42994b40d), the hand-off views, the
+pair's flow from those views, both sign-offs and the own checks followed in the same target.
+
+Sign-off of the ECO's block
+---------------------------
+
+``signoff run signoff/bfw_eco1.toml -j 12 --record`` inside ``make signoff-eco1``:
+
+::
+
+    SIGNOFF PASS bfw_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+    frozen   ports, pins, pin_order, outline, clock_tree, placement: 0 changes each
+             (placement: frozen.except allows the 55 removed gates)
+    goals    cells_added 100 (at most 100), cells_removed 55 (60), cells_resized 0 (0),
+             cells_moved 0 (0), nets_rerouted 315 (360)
+    equiv    7852 of 7852 registers, 184 of 184 outputs, 792 of 792 macro inputs equal to the
+             patched RTL's synthesis
+    rtl      7900 of 7910 registers' next states proved equal to the patched RTL, the other 10
+             (outside u_regs) on 64 random runs of 20,000 cycles; 184 of 184 outputs
+    routing  0 violations, 0 opens, 0 shorts, 587,206 um; drc 0 on the 74 of 368 windows it draws
+    ir       0.76 % worst (limit 1 %); power 107.96 mW on the bench workload at TT
+    mutants  93.3 % of 30, 80.0 % of 20 in control; coverage 99.6 % lines, 98.6 % branches
+
+The sign-off counts 315 nets as routed again, against the 187 whose wires the routing destroyed
+or made: it also counts nets whose wires changed in the detailed router's repair around them.
+``record`` is not applicable, since ``runs/signoff.csv`` had no ``bfw_eco1`` rows before this run;
+the run wrote them.
+
+Slack before and after
+----------------------
+
+From the sign-off's timing reports (``timing/func/CORNER/sta.tsv``, one slack per endpoint) of
+release 1.1 on r27's build (``signoff/bfw.toml``, the run below) and of the ECO's sign-off above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1 (r27 build)
+     - ECO 1
+   * - setup, SS
+     - +4.725 ps
+     - +5.062 ps
+   * - setup, TT / FF
+     - +121.8 / +165.4 ps
+     - +122.0 / +166.2 ps
+   * - hold, FF
+     - +13.98 ps
+     - +14.00 ps
+   * - hold, TT / SS
+     - +22.6 / +35.3 ps
+     - +22.6 / +35.3 ps
+   * - the 18 changed register inputs (D pins), setup at SS
+     - +147.5 ps worst
+     - +51.9 ps worst (``done_count_q[5]``)
+   * - the 18 changed register inputs, setup at FF
+     - +245.6 ps worst
+     - +216.4 ps worst
+   * - the 18 changed register inputs, hold at FF
+     - +30.2 ps worst
+     - +33.1 ps worst (``done_count_q[9]``)
+
+The placement stage's estimates for the changed inputs at FF (+541.6 ps setup, +27.1 ps hold) were
+well off these sign-off figures. The worst setup path is the same lane product register from ``u_seq.select_b[0]`` in both
+(``gen_lane[1].u_lane.product_re_q[11]``), 0.34 ps better after the ECO. Endpoint by endpoint (17,111
+setup and 17,107 hold endpoints, the same set in both):
+
+- Setup at SS outside ``u_regs``: 4,902 endpoints read less slack, 469 of them by more than 1 ps,
+  and the least slack left among those 469 is 53.9 ps. The largest losses (18 to 22 ps) are on paths
+  from ``u_seq.state``, whose nets now drive the new job-done logic as well, and on scan inputs.
+- Setup at SS in the lanes: 923 of 5,365 endpoints read less slack, 8 by more than 0.5 ps; the
+  largest losses are 12.5 and 6.8 ps on the scan inputs of ``gen_lane[2].u_lane.acc_im_q[17]`` and
+  ``acc_im_q[14]``, whose nets were routed again (752 ps of slack left), and the least slack left among
+  the lane endpoints that lost is 19.9 ps. So lane paths did lose slack, by small amounts and only
+  where the worst lane path is not.
+- Hold at FF: outside ``u_regs``, two endpoints lost more than 1 ps (at most 1.4 ps, 18.4 ps left);
+  in the lanes at most 0.9 ps (``gen_lane[2].u_lane.base_im_q``).
+
+The hand-off's clock arrival (``build/eco1/handoff/bfw/work/arrival_*.txt`` against release 1.1's)
+moved by at most 0.8 ps at the earliest and latest sink and 0.1 ps in the mean at each corner:
+``clk`` SS 275.3 to 311.3 ps (release 1.1: 274.5 to 311.9), TT 210.4 to 238.5 (210.5 to 238.2),
+FF 175.6 to 197.9 (174.9 to 198.5); the LEF is identical, and the two SDCs differ only in those
+numbers.
+
+Sign-off of the pair from the ECO's views
+-----------------------------------------
+
+``signoff run signoff/bfw_pair_eco1.toml -j 12 --record``, on the pair that ``eco1-pair`` built from
+``build/eco1/handoff/bfw``:
+
+::
+
+    SIGNOFF PASS bfw_pair_eco1: 28 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+    levels   build/signoff/bfw_eco1/report.json says PASS
+    setup/func/SS  +51.6 ps (rst_n to u_west/rst_n); hold/func/FF +20.5 ps
+    ir       1.37 % worst (limit 2 %); drc 0 on the 183 of 912 windows it draws; wire 7,675 um
+
+Release 1.1's pair on the same build read +67.7 ps and +20.5 ps. The 16 ps of setup lost at the top
+come from the block's view: ``bfw_ss.lib`` now asks ``rst_n`` to arrive 83.2 ps before ``clk``
+(rising; 58.4 ps in release 1.1). A report of the ``rst_n`` paths on both sign-off databases
+(OpenROAD, the sign-off's SS extraction and ``constraints/bfw_func.sdc``) shows why: the worst path
+runs from ``rst_n`` through ``_103839_`` (AND3x1) and two placement buffers to the read data
+registers, and that gate's delay rose from 64.7 to 84.2 ps, since the new cells of ``ack_rdata[1:0]``
+load its net, which ``cone.py`` reused. ``rst_n`` to ``u_regs.ack_rdata[21]`` went from +52.9 to
++27.5 ps inside the block. Resizing that gate would remove the loss, but the ECO's goals allow no
+resized cell, and it was not done.
 
 Trials
 ------

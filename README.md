@@ -36,27 +36,38 @@ The change is `eco/eco1/`: an RTL patch and a bench patch, which `make eco1-src`
   them; `signoff-eco1` runs `signoff` on `signoff/bfw_eco1.toml` and `signoff/bfw_pair_eco1.toml`
   and the own checks on the ECO's block. `make signoff` runs release 1.1's sign-off and then this.
 
-Release 1.2 is **not signed off**: in run r27 (`runs/r27_eco1.rst`) the ECO's routing stopped twice
-on `DRT-1231`, and a third attempt outside the make target routed to 0 violations too late for its final report and
-sign-off. What has run, on r27's rebuild of release 1.1:
+Release 1.2 is signed off on the ECO's block and on the pair built from its views, in run r27
+(`runs/r27_eco1.rst`), but not yet by the single run from a clean checkout that it calls for: r27
+rebuilt release 1.1 from a clean clone of 7d3c0e9, and the ECO stages ran on that kept build from
+commit 4e8e183, the routing's first attempts in one session and the rest, from routing on, in the
+next. That single run (r28, `make signoff` from a clean clone of 4e8e183) has started and is not
+finished.
 
+- `signoff run signoff/bfw_eco1.toml`: **SIGNOFF PASS** (29 checks passed, `frozen`, `equiv` and
+  `rtl` among them; antenna, rebuilt, levels, faults and record not applicable), with setup +5.1 ps
+  at SS and hold +14.0 ps at FF (release 1.1 on the same build: +4.7 ps and +14.0 ps). Frozen:
+  0 changes to ports, pins, pin order, outline, clock tree and placement, with the 55 removed gates
+  listed. Goals: 100 cells added, 55 removed, 0 resized, 0 moved, 315 nets routed again (at most
+  100, 60, 0, 0 and 360).
+- `signoff run signoff/bfw_pair_eco1.toml`, on the pair built from the ECO's hand-off files:
+  **SIGNOFF PASS** (28 checks passed, `levels` among them, on `bfw_eco1`'s passing report; frozen,
+  antenna, rebuilt, goals, faults and record not applicable), with setup +51.6 ps at SS and hold
+  +20.5 ps at FF (release 1.1's pair on the same build: +67.7 ps and +20.5 ps). The setup loss is on
+  `rst_n` into the blocks: the ECO's views ask `rst_n` to arrive earlier against `clk` (see
+  `doc/integration.rst`).
+- Own checks on the ECO's block (`make eco1-checks`): CHECKS_RESULT
 - The patched benches pass all twelve block runs and the four pair runs (`make eco1-bench` in CI).
   On the patched copy, `signoff` mutants catch 28 of 30 and 16 of 20 in control logic, and coverage
-  reaches 99.6% of lines and 98.6% of branches (`doc/verification.rst`).
+  reaches 99.6% of lines and 98.6% of branches (`doc/verification.rst`, and the sign-off above).
 - `eco1-cone`: 18 of 300 register inputs of u_regs changed, 282 proved unchanged; 100 cells added.
-- `eco1-place`: 55 gates removed as dead, 178 nets changed, every start cell in place; on release
-  1.1's extraction and placement estimates, setup +4.7 ps and hold +14.0 ps overall, and +541.6 ps
-  and +27.1 ps at the 18 changed inputs.
-- `eco1-route`: the changed nets' routing stopped on a pin without an access point, at the scan input
-  of a lane register that the ECO does not touch, and again, at another, after the first register's
-  nets were added. With the nets of both registers too (187 nets, outside the make target) it routed to 0 violations.
-  `make eco1` does not yet take that third step.
-- On a trial from r27's detailed routing (placement only), `signoff` proved the ECO's netlist equal to
-  the patched RTL's synthesis (equiv 6 of 6) and to the patched RTL (rtl 7 of 7), and the frozen
-  check failed only on the 55 removed gates, which `signoff/bfw_eco1.toml` now lists.
-
-The ECO's targets stand as goals in `signoff/bfw_eco1.toml`: at most 100 cells added, 60 removed,
-none resized or moved, and 360 nets routed again.
+- `eco1-route`: the changed nets' routing stopped on a pin without an access point at the scan input
+  of a lane register that the ECO does not touch, and again at another once the first register's nets
+  were added; the third attempt, with the nets of both registers (187 nets), routed to 0 violations
+  (587,206 um). Each attempt is a whole detailed routing, about 40 minutes here.
+- In the lanes, 923 endpoints read less setup slack at SS than in release 1.1, by at most 12.5 ps
+  (the scan inputs of the two registers whose nets were routed again) and with at least 19.9 ps left;
+  the worst lane path is 0.3 ps better. Outside the lanes, paths from `u_seq.state`, which now also
+  drives the new job-done logic, lost up to 22 ps with at least 53.9 ps left.
 
 ## Release 1.1 (signed off)
 
@@ -166,7 +177,7 @@ threads (run r26; r17: 5 h 02 min). Open misses stand in
 
 ## Open items
 
-Both levels are signed off (release 1.1, run r26). These weaknesses remain.
+Both levels are signed off (release 1.1, run r26; release 1.2's block and pair, run r27). These weaknesses remain.
 
 - Setup at SS holds by +4.7 ps after the threshold-voltage ECO, and by -9.8 ps before it: the margin
   is thin, and the last misses moved from the covariance port (r12 to r21) to the sequencer's stage
@@ -181,12 +192,20 @@ Both levels are signed off (release 1.1, run r26). These weaknesses remain.
 - Detailed routing and the two ECO rounds, each of which routes again in detail, took 1 h 58 min of
   the 3 h 39 min of `make signoff` (r26).
 - Placed cells are far above the 50,000 that the requirements expect (see run r01).
-- Release 1.2 (ECO 1) has not yet had its single run from a clean checkout: run r27 rebuilt release
-  1.1 with the release flow and then ran the ECO stages on that build, from a later commit
-  (`runs/r27_eco1.rst`). The release 1.1 database of r27 was not compared with r26's, whose digests
-  were not kept. On this machine release 1.1's flow alone took about five hours at 12 threads, so the
-  whole `make signoff`, with the ECO, is expected to take more than six hours here.
-- The ECO's routing of its changed nets stopped on `DRT-1231` at the scan inputs of two lane
-  registers that the ECO does not touch, as r19 and r21 did, one after the other; each retry is a
-  whole detailed routing (35 to 40 minutes here). Routing those cells' nets again too gave 0
-  violations, but the make target keeps only one failed log.
+- Release 1.2 (ECO 1) has not yet had its single run from a clean checkout: r27 rebuilt release 1.1
+  from a clean clone of 7d3c0e9 and ran the ECO stages on that build from later commits, over two
+  sessions (`runs/r27_eco1.rst`). Run r28, `make signoff FLOW_CORES=12 SIGNOFF_CORES=12` from a
+  clean clone of 4e8e183, was stopped by hand in its release detailed routing to free memory for
+  r27's sign-off and resumed from its kept build (`runs/r28_clean.rst`); it has not finished. The
+  release 1.1 database of r27 was not compared with r26's, whose digests were not kept. On this
+  machine release 1.1's flow alone took about five hours at 12 threads, so the whole `make signoff`,
+  with the ECO, takes more than one session of work here.
+- The ECO's routing of its changed nets stops on `DRT-1231` at the scan inputs of two lane registers
+  that the ECO does not touch, as r19 and r21 did, one after the other; `eco1-route` therefore makes
+  three whole detailed routings (about 40 minutes each here) before one routes. Working out pin
+  access for all cells before the incremental route, which might avoid the stops, was not tried.
+- Release 1.1's sign-off on r27's build: RELEASE_RESULT
+- ECO 1 costs a few lane paths some slack (at most 12.5 ps at SS, with at least 19.9 ps left), on
+  the scan inputs of the two lane registers whose nets the routing took up again; the aim
+  that no lane path loses slack is not met to the letter (`runs/r27_eco1.rst`, Slack before and
+  after).
