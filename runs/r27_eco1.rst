@@ -1,12 +1,14 @@
-r27: release 1.1 rebuilt, and ECO 1 (ID version 2) on its routed block
-========================================================================
+r27: release 1.1 rebuilt, and ECO 1 (ID version 2) on its routed block, signed off
+====================================================================================
 
 r27 is ``make final FLOW_CORES=12`` from a clean clone of commit 7d3c0e9 (release 1.1's flow, RTL
 8e6948b), started at 19:13 UTC in ``/work/r27`` with an empty build folder. The ECO stages were then
 written in the project folder, tried on r27's placed and routed databases, and run in ``/work/r27``
 on r27's ``6_final.odb`` after the clone was moved forward to the ECO's commits (the release stages'
-stamps were all up to date, so nothing of release 1.1 ran again). This is not the single clean run
-that the ECO's sign-off asks for: that run is still to be made.
+stamps were all up to date, so nothing of release 1.1 ran again), in two sessions: the routing
+stopped in the first, and ``make signoff-eco1`` ran from routing to its end in the second. This is
+not the single clean run that the ECO's sign-off asks for: that run is r28 (``r28_clean.rst``),
+started and not finished.
 
 Release 1.1 rebuilt
 -------------------
@@ -49,8 +51,7 @@ They are written down for the next clean run, with the SHA-1 of the final files:
     4d5d08cf3d4fc46279aca4348f416c4b3631d9e8  6_final.odb
     7115353c0153cc8afc27f38b585472072b2c14b9  6_final.gds
 
-Release 1.1's ``signoff`` runs were not repeated on r27's build, so its figures were not compared with
-r26's either.
+Release 1.1's sign-off on this build is in its own section below.
 
 ECO 1
 -----
@@ -94,8 +95,8 @@ estimates.
 
 .. image:: img/r27_eco1.png
 
-The picture (``eco/eco1/picture.py`` on r27's ``6_final.odb`` and the ECO's ``5_4_eco_legal.odb``)
-shows the 100 added cells in red and the 55 removed ones in blue, at the north edge by ``u_regs``,
+The picture (``eco/eco1/picture.py`` on r27's ``6_final.odb`` and the ECO's routed ``6_final.odb``;
+first drawn from ``5_4_eco_legal.odb``, whose cells stand in the same places) shows the 100 added cells in red and the 55 removed ones in blue, at the north edge by ``u_regs``,
 with the area of the change enlarged on the right. A few new cells sit further south-east, since each
 starts between its inputs' drivers and its loads.
 
@@ -267,6 +268,47 @@ registers, and that gate's delay rose from 64.7 to 84.2 ps, since the new cells 
 load its net, which ``cone.py`` reused. ``rst_n`` to ``u_regs.ack_rdata[21]`` went from +52.9 to
 +27.5 ps inside the block. Resizing that gate would remove the loss, but the ECO's goals allow no
 resized cell, and it was not done.
+
+Own checks
+----------
+
+``make eco1-checks`` inside ``make signoff-eco1`` passed (the target ended at 07:16 with status 0),
+and every ``-misses`` target failed on its bad input as required:
+
+::
+
+    reset-x: PASS: control outputs known on 466 clk cycles after release      (patched RTL)
+    check-vt: PASS: SLVT on 17.1% of cells, limit 35%
+    check-clock: insertion 317.5 ps, limit 350; skew 45.8 ps, limit 80; PASS
+    check-scan: PASS: 9 chains, 7852 flops, 11 loads each                     (6_final.odb of the ECO)
+    pin-match: 72 pairs match, on M4, y 98.544 to 125.832 um; PASS
+    compare-views: SS, TT, FF: 660 arcs, largest difference 0.9 ps, 0 beyond 10 ps; PASS
+    flat-timing: SS setup 5.1 ps, FF hold 14.0 ps flat; PASS
+
+Release 1.1's insertion and skew in r26 were 317.5 ps and 45.9 ps.
+
+Release 1.1's sign-off on r27's build
+-------------------------------------
+
+``make signoff-release SIGNOFF_CORES=4`` (release 1.1's steps, unchanged: hand-off, the pair's flow,
+both sign-offs, the own checks) ran on r27's build beside the ECO's routing, niced. Every own check
+passed and every ``-misses`` target failed as required (check-model, check-floorplan, check-reset-x
+466 cycles, check-vt 17.1%, check-clock, check-scan, pin match, compare-views, flat timing). The
+block's sign-off failed on one item only: the ``routing`` check's detailed-routing rule run was
+killed by the kernel's out-of-memory killer (``openroad exited with -9``; the kernel log names an
+8 GB ``openroad.bin`` with ``oom_score_adj`` 1000, which the run had been given so that it, and not
+the ECO's 30 GB routing, would be the one killed). The pair's sign-off then failed on ``levels``
+alone, since it reads the block's report.
+
+``signoff run signoff/bfw.toml -j 6`` was then run again on its own, from the same build:
+
+::
+
+    SIGNOFF PASS bfw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record`` passing (18 of 18 figures equal to ``runs/signoff.csv``): setup +4.725 ps at SS, hold
++13.98 ps at FF, 586,093 um of wire, 107.96 mW, 75,671 cells from synthesis, the same figures as
+r26. The pair's sign-off (``signoff run signoff/bfw_pair.toml -j 6``) was started again after it and had not ended when this record was written.
 
 Trials
 ------

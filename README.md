@@ -30,17 +30,19 @@ The change is `eco/eco1/`: an RTL patch and a bench patch, which `make eco1-src`
 - `eco1-place` (`eco1.tcl`): the cells go in, the old cones' gates left without loads come out, and
   detailed placement moves only the new cells, every start cell locked. Fill is taken out first and
   put back wherever no new cell landed.
-- `eco1-route`: the release flow's ECO routing (`flow/eco_route.tcl`) for the changed nets alone;
+- `eco1-route`: the release flow's ECO routing (`flow/eco_route.tcl`) for the changed nets, and
+  after each stop on `DRT-1231` the nets of every cell that the stops named too, up to five attempts;
   every other net keeps its wires. `eco1` then extracts and writes the GDS as the release flow does.
 - `eco1-handoff` and `eco1-pair`: the hand-off views from the ECO's database, and the pair built from
   them; `signoff-eco1` runs `signoff` on `signoff/bfw_eco1.toml` and `signoff/bfw_pair_eco1.toml`
   and the own checks on the ECO's block. `make signoff` runs release 1.1's sign-off and then this.
 
-Release 1.2 is signed off on the ECO's block and on the pair built from its views, in run r27
-(`runs/r27_eco1.rst`), but not yet by the single run from a clean checkout that it calls for: r27
-rebuilt release 1.1 from a clean clone of 7d3c0e9, and the ECO stages ran on that kept build from
-commit 4e8e183, the routing's first attempts in one session and the rest, from routing on, in the
-next. That single run (r28, `make signoff` from a clean clone of 4e8e183) has started and is not
+Release 1.2 is commit 4e8e183 (RTL 8e6948b with `eco/eco1/rtl.patch`; later commits change only
+documents and records). It is signed off on the ECO's block and on the pair built from its views, in
+run r27 (`runs/r27_eco1.rst`), but not yet by the single run from a clean checkout that it calls
+for: r27 rebuilt release 1.1 from a clean clone of 7d3c0e9, and the ECO stages ran on that kept
+build, up to placement from earlier commits and from routing on from 4e8e183. That single run
+(r28, `make signoff` from a clean clone of 4e8e183, `runs/r28_clean.rst`) has started and is not
 finished.
 
 - `signoff run signoff/bfw_eco1.toml`: **SIGNOFF PASS** (29 checks passed, `frozen`, `equiv` and
@@ -55,7 +57,12 @@ finished.
   +20.5 ps at FF (release 1.1's pair on the same build: +67.7 ps and +20.5 ps). The setup loss is on
   `rst_n` into the blocks: the ECO's views ask `rst_n` to arrive earlier against `clk` (see
   `doc/integration.rst`).
-- Own checks on the ECO's block (`make eco1-checks`): CHECKS_RESULT
+- Own checks on the ECO's block (`make eco1-checks`): every one passed, and each `-misses` target
+  failed on its bad input: check-reset-x on the patched RTL (466 cycles), check-vt (SLVT on 17.1% of
+  cells), check-clock (insertion 317.5 ps against 350, skew 45.8 ps against 80), check-scan (9
+  chains, 7,852 flops, on release 1.1's chain list), and the pair's pin match (72 pairs), views
+  (660 arcs at each corner, largest difference 0.9 ps) and flat timing (setup +5.1 ps at SS, hold
+  +14.0 ps at FF).
 - The patched benches pass all twelve block runs and the four pair runs (`make eco1-bench` in CI).
   On the patched copy, `signoff` mutants catch 28 of 30 and 16 of 20 in control logic, and coverage
   reaches 99.6% of lines and 98.6% of branches (`doc/verification.rst`, and the sign-off above).
@@ -204,7 +211,11 @@ Both levels are signed off (release 1.1, run r26; release 1.2's block and pair, 
   that the ECO does not touch, as r19 and r21 did, one after the other; `eco1-route` therefore makes
   three whole detailed routings (about 40 minutes each here) before one routes. Working out pin
   access for all cells before the incremental route, which might avoid the stops, was not tried.
-- Release 1.1's sign-off on r27's build: RELEASE_RESULT
+- Release 1.1's sign-off on r27's build: `make signoff-release` passed every own check, but its block
+  sign-off lost its routing check to the kernel's out-of-memory killer while the ECO's routing ran
+  beside it, and the pair's then failed on `levels` alone. The block's sign-off, run again alone,
+  passed with r26's figures (`runs/r27_eco1.rst`); the pair's second run had not ended at this
+  commit.
 - ECO 1 costs a few lane paths some slack (at most 12.5 ps at SS, with at least 19.9 ps left), on
   the scan inputs of the two lane registers whose nets the routing took up again; the aim
   that no lane path loses slack is not met to the letter (`runs/r27_eco1.rst`, Slack before and
