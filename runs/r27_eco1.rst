@@ -308,7 +308,8 @@ alone, since it reads the block's report.
 
 with ``record`` passing (18 of 18 figures equal to ``runs/signoff.csv``): setup +4.725 ps at SS, hold
 +13.98 ps at FF, 586,093 um of wire, 107.96 mW, 75,671 cells from synthesis, the same figures as
-r26. The pair's sign-off (``signoff run signoff/bfw_pair.toml -j 6``) was started again after it and had not ended when this record was written.
+r26. The pair's sign-off (``signoff run signoff/bfw_pair.toml -j 6``) was started again after it,
+at 07:14, and was still in its ``drc`` check at 08:07, when this record was written.
 
 Trials
 ------
