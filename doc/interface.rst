@@ -138,7 +138,8 @@ A transfer gets a two-cycle ERROR response, and changes nothing, when
   Resets).
 
 Reads return the whole 32-bit register on ``hrdata`` for every size. A byte or halfword write changes
-only the bytes that it addresses. Writes to read-only registers are ignored and answered OKAY.
+only the bytes that it addresses. Writes to read-only registers are ignored and answered OKAY. Bits
+outside the listed fields read 0 and ignore writes.
 ``hrdata`` is zero outside the data phase of a read.
 
 Registers
@@ -174,7 +175,8 @@ All registers live in the compute domain and are cleared by ``rst_n``. Offsets a
      - ``CREDIT``
      - RW
      - 0
-     - write: adds ``hwdata[7:0]`` to the credit count, saturating at 255; read: [7:0] credits left
+     - write: a write that addresses byte 0 adds ``hwdata[7:0]`` to the credit count, saturating at
+       255; read: [7:0] credits left
    * - 0x010
      - ``TAG_ENABLE``
      - RW
@@ -189,7 +191,8 @@ All registers live in the compute domain and are cleared by ``rst_n``. Offsets a
      - ``STATUS``
      - RO
      - 0
-     - [0] busy (a job is queued or running), [3:1] descriptors in use (0 to 4), [15:8] credits
+     - [0] busy (set while a job is queued or running, and cleared one ``clk`` cycle after [3:1]
+       reaches 0), [3:1] descriptors in use (0 to 4), [15:8] credits
    * - 0x01C
      - ``IRQ_STATUS``
      - W1C
@@ -205,7 +208,8 @@ All registers live in the compute domain and are cleared by ``rst_n``. Offsets a
      - RO, and W in version 2
      - 0
      - [4:0] tag of the last job that ended, [8] it ended with an error, [10:9] cause (0 count,
-       1 tag, 2 no slot, 3 burst or ``TAG_ENABLE`` write), [31:16] number of jobs that sent weights.
+       1 tag, 2 no slot, 3 burst or ``TAG_ENABLE`` write, 0 when [8] is 0), [31:16] number of jobs
+       that sent weights.
        Version 2: a write that addresses byte 2 or 3 clears [31:16]
 
 In version 2 the job count can be restarted without a compute reset. A write to ``LAST_JOB`` that
@@ -226,10 +230,15 @@ Events
 - Job done: set at the second ``clk`` edge after the edge that takes the last weight beat of a job
   (the weight port registers the end of the stream, and the sequencer's done state follows it).
   ``LAST_JOB`` is updated at the same edge.
-- Job error: set when an open job fails (see the specification). ``LAST_JOB`` gets the tag, the error
-  bit and the cause.
-- No credit: set when an owned snapshot after a gap finds no credit.
-- Queue full: set when an owned snapshot after a gap finds all four descriptors in use.
+- Job error: set when an open job fails (see the specification), at the fourth ``clk`` edge after the
+  edge that samples the failing beat on ``chain_in_*`` (for a short count, the last cycle of the
+  closing gap). For a job failed by a ``TAG_ENABLE`` write it is set at the second ``clk`` edge after
+  the edge that writes ``TAG_ENABLE``. ``LAST_JOB`` gets the tag, the error bit and the cause at the
+  same edge.
+- No credit: set when an owned snapshot after a gap finds no credit, at the fourth ``clk`` edge after
+  the edge that samples its first beat on ``chain_in_*``.
+- Queue full: set when an owned snapshot after a gap finds all four descriptors in use, at the fourth
+  ``clk`` edge after the edge that samples its first beat on ``chain_in_*``.
 
 Resets
 ------
@@ -294,7 +303,8 @@ Colliding requests
    * - job done and job error in the same cycle
      - both ``IRQ_STATUS`` bits are set and the job count in ``LAST_JOB`` advances. The other fields
        of ``LAST_JOB`` show the failed job.
-   * - owned snapshot with no free slot
+   * - owned snapshot with no free slot (all 32 slots hold snapshots that the sequencer has not yet
+       loaded or dropped)
      - the snapshot is lost and its job fails (cause 2)
    * - AHB access while ``rst_n`` is low, or while the compute side enters or leaves reset
      - ERROR, no register change, as described under Resets

@@ -50,9 +50,16 @@ and sends no weights, when
 - one of its owned bursts is malformed,
 - ``TAG_ENABLE`` is written while it is open.
 
-After a compute reset, a ``TAG_ENABLE`` write, a framing error, a start refused for want of a credit
-or of a queue entry, ingest drops owned snapshots until it has seen a gap. Framing therefore always
-recovers at the next job. A fabric reset alone does not disturb ingest, jobs or credits.
+A snapshot beyond U x K fails the job at its first beat, and a short count fails it at the closing
+gap. A gap inside an owned burst closes the job. The unfinished snapshot does not count, and the rest
+of its burst is dropped. A beat outside a burst is owned when its own tag is enabled. It restarts the
+gap count and fails an open job as a malformed burst. A ``TAG_ENABLE`` write also restarts the gap
+count.
+
+After a compute reset, a ``TAG_ENABLE`` write, a failed job, or a start refused for want of a credit
+or of a queue entry, ingest drops owned snapshots until it has seen a gap, so a job fails only once
+and ``LAST_JOB`` shows its first cause. Framing therefore always recovers at the next job. A fabric
+reset alone does not disturb ingest, jobs or credits.
 
 Accepted jobs wait in a queue of four descriptors. A descriptor holds the job's copy of ``JOB_CFG`` and
 ``ALPHA``, its tag, its first slot, its snapshot count and its state (arriving, confirmed or failed).
@@ -507,9 +514,9 @@ Sequencer
 The sequencer works on the head descriptor of the job queue and takes a copy of its configuration when
 the job starts. For each user it loads each snapshot once it is stored, adds it to the covariance,
 and runs the iteration. After the last user it runs the zero-forcing phases and writes W and the layer
-exponents. It then waits until the job is confirmed and starts the weight stream. In the cycle after the
-last beat is taken it raises the job-done event with the job's tag, releases the job's slots and pops the
-descriptor. The weight output registers that event, so that ``wt_ready`` reaches only the output queue.
+exponents. It then waits until the job is confirmed and starts the weight stream. In the second cycle
+after the last beat is taken it raises the job-done event with the job's tag and pops the descriptor.
+The weight output registers that event, so that ``wt_ready`` reaches only the output queue.
 
 Within an iteration with two layers, column 1 is multiplied first, because its q is already in the
 snapshot register (the last snapshot in the first step, and the q_1 just written by Gram-Schmidt after
