@@ -49,7 +49,8 @@ include eco/eco1/eco1.mk
 # and runs outside CI. Every step runs, and the target fails at the end if any of them failed.
 FINAL_RESULTS = build/flow/bfw/results/asap7/bfw/base
 SIGNOFF_CHECKS = check-model check-floorplan check-reset-x check-reset-x-misses check-vt check-vt-misses \
-                 check-clock check-clock-misses check-scan check-scan-misses pair-checks pair-checks-misses
+                 check-clock check-clock-misses check-scan check-scan-misses handoff-check handoff-check-misses \
+                 pair-checks pair-checks-misses
 SIGNOFF_CHECK_FILES = SCAN_ODB=$(FINAL_RESULTS)/6_final.odb VT_ODB=$(FINAL_RESULTS)/6_final.odb \
                       CLOCK_ODB=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef
 

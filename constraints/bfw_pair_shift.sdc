@@ -9,8 +9,9 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # Every flop of both copies shifts, so the scan enable is held high for the whole mode.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode opens every clock gate through its test enable while shifting.
-set_case_analysis 1 [get_ports test_mode]
+# test_mode is high while shifting, but it is left free here. Held at 1, it makes OpenSTA drop the
+# kit's clock gates' rising arc, and every register behind a gate goes unclocked with the installed
+# Liberty. Left free, every gate passes the clock, and test_mode is timed into the gates' SE pins.
 
 set compute_half [expr {0.5 * [get_property [get_clocks clk] period]}]
 set fabric_half [expr {0.5 * [get_property [get_clocks hclk] period]}]

@@ -60,10 +60,7 @@ if {$::env(HANDOFF_STEP) eq "load"} {
   }
   set_propagated_clock [all_clocks]
 
-  # Unconstrained endpoints are left out. OpenSTA disables the clock arc of the kit's clock gates once
-  # test_mode is held at 1, so in shift the data pins of every gated register read as unconstrained
-  # whatever the SDC says (4,552 endpoints at SS in run r12).
-  check_setup -verbose -no_clock -no_input_delay -multiple_clock -loops -generated_clocks
+  check_setup -verbose -no_clock -unconstrained_endpoints -no_input_delay -multiple_clock -loops -generated_clocks
   puts "handoff-sdc: read [llength [all_clocks]] clocks, [llength [all_inputs]] inputs and [llength [all_outputs]] outputs"
   exit 0
 }

@@ -149,6 +149,20 @@ foreach line [split [read $annotation] "\n"] {
 }
 close $annotation
 
+# Endpoints that nothing constrains
+check_setup -verbose -unconstrained_endpoints > ${reports}_unconstrained.rpt
+set unconstrained 0
+set report [open ${reports}_unconstrained.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> count]} {
+    set unconstrained $count
+  } elseif {$line ne "" && ![string match "  *" $line]} {
+    fail "unexpected line in ${reports}_unconstrained.rpt: $line"
+  }
+}
+close $report
+puts "flat-timing: $role $corner unconstrained $unconstrained"
+
 # Whole design
 set check [expr {$corner eq "FF" ? "hold" : "setup"}]
 set side [expr {$check eq "hold" ? "min" : "max"}]

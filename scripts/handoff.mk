@@ -38,8 +38,7 @@ handoff-files:
 
 # SDC by mode: the clock arrival that at_mean_arrival picks is measured at each corner on the routed
 # block, then written into each mode's constraints as numbers. The tree is the same in both modes, so
-# both take the arrival measured under func. Measured under shift's case analysis with the kit's
-# libraries, the mean came out 13.5 ps lower at SS in run r12, while sign-off gives one mean for both.
+# both take the arrival measured under func.
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_SDC_SCRIPT = $(HANDOFF_ROOT)/flow/handoff_sdc.tcl
@@ -88,13 +87,18 @@ handoff-sdc-check:
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  ($(call handoff_load,$(HANDOFF_NETLIST),$(HANDOFF_OUT)/bfw_$(mode).sdc,$(corner),$(HANDOFF_CHECKS)/load_$(mode)_$(corner).log)) &&)) true
 
-# The netlist loses its wt_ready port, which the SDC names, so the load must fail
+# The netlist loses its wt_ready port, which the SDC names, so the load must fail. So must a shift SDC
+# that holds test_mode at 1, under which the kit's clock gates pass no rising edge.
 handoff-sdc-check-misses:
 	mkdir -p $(HANDOFF_CHECKS)
 	sed '/^    wt_ready,$$/d; /^ input wt_ready;$$/d' $(HANDOFF_NETLIST) > $(HANDOFF_CHECKS)/no_wt_ready.v
 	test $$(grep -c 'wt_ready' $(HANDOFF_CHECKS)/no_wt_ready.v) -lt $$(grep -c 'wt_ready' $(HANDOFF_NETLIST))
 	! ($(call handoff_load,$(HANDOFF_CHECKS)/no_wt_ready.v,$(HANDOFF_OUT)/bfw_func.sdc,SS,$(HANDOFF_CHECKS)/load_no_wt_ready.log))
 	grep -q "port 'wt_ready' not found" $(HANDOFF_CHECKS)/load_no_wt_ready.log.after
+	printf '%s\n' 'source $(HANDOFF_OUT)/bfw_shift.sdc' 'set_case_analysis 1 [get_ports test_mode]' \
+	  > $(HANDOFF_CHECKS)/test_mode_held.sdc
+	! ($(call handoff_load,$(HANDOFF_NETLIST),$(HANDOFF_CHECKS)/test_mode_held.sdc,FF,$(HANDOFF_CHECKS)/load_test_mode_held.log))
+	grep -E 'There are [0-9]+ unconstrained endpoints' $(HANDOFF_CHECKS)/load_test_mode_held.log.after
 
 HANDOFF_PAIR_CHECKS = PINS_LEF=$(HANDOFF_OUT)/bfw.lef PAIR_CHECKS_VIEWS=$(HANDOFF_OUT) COMPARE_NETLIST=$(HANDOFF_NETLIST) \
   COMPARE_SPEF=$(HANDOFF_OUT)/bfw.spef PAIR_CHECKS_BUILD=$(HANDOFF_CHECKS) PAIR_CHECKS_THREADS=$(HANDOFF_THREADS)

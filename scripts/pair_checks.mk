@@ -82,22 +82,26 @@ check-pins-misses:
 	  test $$? -eq 1
 	grep 'MISS valid: west on' $(PINS_BUILD)/layer.log
 
-# Flat timing of the pair, setup at SS and hold at FF
+# Flat timing of the pair in both modes, setup at SS and hold at FF
 FLAT_TOP_NETLIST ?= $(PAIR_CHECKS_TOP)/6_final.v
 FLAT_TOP_SPEF ?= $(PAIR_CHECKS_TOP)/6_final.spef
 FLAT_BLOCK_NETLIST ?= $(PAIR_CHECKS_BLOCK)/6_final.v
 FLAT_BLOCK_SPEF ?= $(PAIR_CHECKS_BLOCK)/6_final.spef
-FLAT_SDC ?= $(firstword $(wildcard $(PAIR_CHECKS_ROOT)/constraints/bfw_pair_func.sdc) \
-                        $(PAIR_CHECKS_ROOT)/constraints/bfw_pair.sdc)
+FLAT_SDC ?= $(PAIR_CHECKS_ROOT)/constraints/bfw_pair_func.sdc
+FLAT_SHIFT_SDC ?= $(PAIR_CHECKS_ROOT)/constraints/bfw_pair_shift.sdc
 FLAT_BUILD = $(PAIR_CHECKS_BUILD)/flat
 FLAT_RUN = $(PAIR_CHECKS_PYTHON) $(PAIR_CHECKS_ROOT)/scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) \
            --top-spef $(FLAT_TOP_SPEF) --block-netlist $(FLAT_BLOCK_NETLIST) --views $(PAIR_CHECKS_VIEWS) \
            --platform $(PAIR_CHECKS_PLATFORM) --threads $(PAIR_CHECKS_THREADS)
 
 check-flat:
-	$(FLAT_RUN) --block-spef $(FLAT_BLOCK_SPEF) --sdc $(FLAT_SDC) --work $(FLAT_BUILD)/good
+	status=0; \
+	$(FLAT_RUN) --block-spef $(FLAT_BLOCK_SPEF) --sdc $(FLAT_SDC) --mode func --work $(FLAT_BUILD)/good || status=1; \
+	$(FLAT_RUN) --block-spef $(FLAT_BLOCK_SPEF) --sdc $(FLAT_SHIFT_SDC) --mode shift --work $(FLAT_BUILD)/shift || status=1; \
+	exit $$status
 
-# 600 ps of setup uncertainty on clk must fail the link at SS. A missing SPEF must stop the check.
+# 600 ps of setup uncertainty on clk must fail the link at SS, and test_mode held at 1 in shift must leave
+# the gated registers unclocked. A missing SPEF must stop the check.
 check-flat-misses:
 	mkdir -p $(FLAT_BUILD)/tight
 	printf '%s\n' 'source $(FLAT_SDC)' 'set_clock_uncertainty -setup 600 [get_clocks clk]' \
@@ -105,7 +109,12 @@ check-flat-misses:
 	$(FLAT_RUN) --block-spef $(FLAT_BLOCK_SPEF) --sdc $(FLAT_BUILD)/tight/tight.sdc --corners SS \
 	  --work $(FLAT_BUILD)/tight > $(FLAT_BUILD)/tight/flat.log; test $$? -eq 1
 	grep -E '^ +SS +setup +-[0-9.]+ +-[0-9.]+ +-[0-9.]+' $(FLAT_BUILD)/tight/flat.log
-	grep -q 'FAIL: flat timing misses setup at SS' $(FLAT_BUILD)/tight/flat.log
+	grep -q 'FAIL: flat timing in func misses setup at SS' $(FLAT_BUILD)/tight/flat.log
+	mkdir -p $(FLAT_BUILD)/held
+	printf '%s\n' 'source $(FLAT_SHIFT_SDC)' 'set_case_analysis 1 [get_ports test_mode]' > $(FLAT_BUILD)/held/held.sdc
+	$(FLAT_RUN) --block-spef $(FLAT_BLOCK_SPEF) --sdc $(FLAT_BUILD)/held/held.sdc --mode shift --corners FF \
+	  --work $(FLAT_BUILD)/held > $(FLAT_BUILD)/held/flat.log; test $$? -eq 1
+	grep -E 'FAIL: flat timing in shift misses .*[1-9][0-9]* unconstrained endpoints at FF \(flat\)' $(FLAT_BUILD)/held/flat.log
 	$(FLAT_RUN) --block-spef $(FLAT_BUILD)/none.spef --sdc $(FLAT_SDC) --work $(FLAT_BUILD)/none \
 	  > $(FLAT_BUILD)/none.log; test $$? -eq 1
 	grep -q 'FAIL: missing .*none.spef' $(FLAT_BUILD)/none.log

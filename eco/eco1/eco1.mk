@@ -155,9 +155,11 @@ ECO1_CHECK_FILES = CHECKS_BUILD=$(ECO1_BUILD)/checks SCAN_ODB=$(ECO1_RUN)/6_fina
   SCAN_CHAINS=$(BFW_BUILD)/reports/asap7/bfw/base/scan_chains.txt VT_ODB=$(ECO1_RUN)/6_final.odb \
   CLOCK_ODB=$(ECO1_RUN)/6_final.odb CLOCK_SPEF=$(ECO1_RUN)/6_final.spef \
   PAIR_CHECKS_BLOCK=$(ECO1_RUN) PAIR_CHECKS_TOP=$(ECO1_PAIR)/results/asap7/bfw_pair/base \
-  PAIR_CHECKS_VIEWS=$(ECO1_HANDOFF) PAIR_CHECKS_BUILD=$(ECO1_BUILD)/checks/pair
+  PAIR_CHECKS_VIEWS=$(ECO1_HANDOFF) PAIR_CHECKS_BUILD=$(ECO1_BUILD)/checks/pair HANDOFF_OUT=$(ECO1_HANDOFF) \
+  HANDOFF_BLOCK=$(ECO1_RUN)
 ECO1_CHECKS = eco1-check-reset-x eco1-check-reset-x-misses check-vt check-vt-misses check-clock \
-              check-clock-misses check-scan check-scan-misses pair-checks pair-checks-misses
+              check-clock-misses check-scan check-scan-misses handoff-check handoff-check-misses pair-checks \
+              pair-checks-misses
 
 eco1-checks:
 	status=0; \
