@@ -1,5 +1,5 @@
-r28: make signoff from a clean clone of 4e8e183 (release 1.1, then ECO 1), not finished
-==========================================================================================
+r28: make signoff from a clean clone of 4e8e183 (release 1.1, then ECO 1), lost unfinished
+=============================================================================================
 
 r28 is the single run that release 1.2 asks for: ``make signoff FLOW_CORES=12 SIGNOFF_CORES=12``
 from a clean clone of commit 4e8e183 in ``/work/r28``, beside the project folder so that the lock
@@ -19,8 +19,9 @@ Stops and resumes
   floorplan, placement and the clock tree were up to date; the routing stamp covers global and
   detailed routing together, so global routing ran again.
 
-The run is expected to be cut by the end of the working day and to be resumed again from its kept
-build folder; this record is to be completed then.
+The run was cut at the end of that working day, in its release detailed routing. The machine was
+then replaced, and its build folder went with it, so r28 cannot be resumed. Run r29
+(``runs/r29_clean.rst``) starts the same work again from an empty build folder.
 
 Digests so far
 --------------
@@ -39,6 +40,6 @@ release 1.1 from a clean clone of 7d3c0e9:
 
 Detailed placement and the clock tree are equal to r27's. Global placement's and global routing's
 table entries differ between runs, as the first ``5_1_grt`` entry differed between r24 and r26 while
-every later database was equal; whether r28's later databases equal r27's is for the rest of the run
-to show. r26's digests were not kept, so equality with r26 can be shown only through r27's
-figures, whose release 1.1 sign-off figures equal r26's (``runs/r27_eco1.rst``).
+every later database was equal. The run was lost before it showed whether its later databases equal
+r27's. r26's digests were not kept, so equality with r26 can be shown only through r27's figures,
+whose release 1.1 sign-off figures equal r26's (``runs/r27_eco1.rst``).
