@@ -6,7 +6,7 @@ bfw,cell_area_um2,10609.2
 bfw,core_area_um2,33475.7
 bfw,die_area_um2,35097
 bfw,excepted_endpoints,632
-bfw,exceptions,8
+bfw,exceptions,7
 bfw,hold_slack_ns,0.01398
 bfw,max_delays_ns,10.941
 bfw,period_ns,0.941
@@ -35,9 +35,9 @@ bfw_pair,cell_area_um2,57.1536
 bfw_pair,core_area_um2,84341.9
 bfw_pair,die_area_um2,85750
 bfw_pair,excepted_endpoints,8
-bfw_pair,exceptions,6
+bfw_pair,exceptions,5
 bfw_pair,hold_slack_ns,0.012959
-bfw_pair,max_delays_ns,11.4787
+bfw_pair,max_delays_ns,11.495
 bfw_pair,period_ns,0.941
 bfw_pair,power_mw,214.35
 bfw_pair,setup_slack_ns,0.050382
