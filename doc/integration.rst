@@ -373,13 +373,21 @@ On r12's routed block, at SS in ``func``, the worst setup and hold slack of ever
 of hold overall. TT, FF and ``shift`` were not compared in this way, and the comparison was not
 repeated on a later run.
 
+``bfw_shift.sdc`` holds ``scan_en`` at 1 by case analysis and leaves ``test_mode`` free, although
+``test_mode`` is high while shifting. The rising edge through the kit's ICG cells is their default
+timing arc, and OpenSTA drops that arc once a constant on ``ENA`` or ``SE`` makes the condition of the
+cells' other arcs true. With ``test_mode`` held at 1, every register behind a clock gate would go
+unclocked in ``shift``, and on r29's block that leaves 4,552 endpoints of ``bfw.v`` unconstrained at
+SS, 3,807 of them scan inputs. Neither setup nor hold of those scan links would then be checked. With
+``test_mode`` free, every gate passes the clock, and the gates' ``SE`` pins are timed from
+``test_mode`` as clock-gating checks. The top's own ``shift`` constraints must leave ``test_mode``
+free in the same way, as ``constraints/bfw_pair_shift.sdc`` does. In r29, ``bfw_pair`` timed flat
+in ``shift`` with the kit's libraries has no unconstrained endpoint, and meets setup by 4,247.5 ps at
+SS and hold by 14.0 ps at FF, on a scan link inside each copy (``make check-flat``).
+
 ``make handoff-check`` reads each file at each corner in ``sta`` against ``bfw.v`` and fails on any
-message, and ``make handoff-check-misses`` shows that a netlist without ``wt_ready`` fails it. Note
-that with the kit's Liberty files as they are, OpenSTA disables the clock arc of the clock gates once
-``test_mode`` is held at 1. In a plain ``sta`` session under ``bfw_shift.sdc``, the data pins of every
-gated register of ``bfw.v`` therefore read as unconstrained (4,552 endpoints at SS), although the
-``signoff`` run of r12 found no unconstrained endpoint in ``shift``. The loading check leaves
-unconstrained endpoints out for that reason.
+message, an unconstrained endpoint included. ``make handoff-check-misses`` shows that it fails on a
+netlist without ``wt_ready`` and on a ``shift`` file that holds ``test_mode`` at 1.
 
 Estimates
 ---------

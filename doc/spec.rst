@@ -661,7 +661,9 @@ Modes
 
 In ``shift`` every clock gate is held open by ``test_mode`` and the flip-flops form nine chains:
 chains 0 to 7 on ``clk`` and chain 8 on ``hclk``. No chain crosses a clock domain, and none ends on
-the first stage of a synchronizer.
+the first stage of a synchronizer. The ``shift`` constraints hold only ``scan_en`` by case analysis.
+``test_mode`` stays free there, because the timer passes no clock through the kit's clock gates once
+their test enable is constant (see the integration notes, Constraints).
 
 Floorplan
 ---------

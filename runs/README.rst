@@ -333,11 +333,23 @@ the block, 6 to 5 at the pair).
    * - `r28 <r28_clean.rst>`_
      - 8e6948b, and the ECO 1 patch
      - ``make signoff`` from a clean clone of 4e8e183: held, stopped and resumed during its release
-       detailed routing; not finished
-     - not yet
-     - not yet
-     - not yet
+       detailed routing; lost unfinished with its build folder
+     - not reached
+     - not reached
+     - not reached
      - 0
-     - not yet
+     - not reached
+     - 75,671
+     - 16,665
+   * - `r29 <r29_clean.rst>`_
+     - 8e6948b, and the ECO 1 patch
+     - ``make signoff`` from a clean clone of c9077a7 (new shift constraints): release 1.1's
+       ``6_final.odb`` equal to r27's; SIGNOFF PASS at ``bfw`` and ``bfw_pair`` after the record's
+       exception counts were renewed, every own check passing; ECO 1 not finished
+     - +4.7 (signoff, SS)
+     - 0
+     - +14.0 (signoff, FF)
+     - 0
+     - 0 after each ECO round
      - 75,671
      - 16,665

@@ -37,13 +37,13 @@ The change is `eco/eco1/`: an RTL patch and a bench patch, which `make eco1-src`
   them; `signoff-eco1` runs `signoff` on `signoff/bfw_eco1.toml` and `signoff/bfw_pair_eco1.toml`
   and the own checks on the ECO's block. `make signoff` runs release 1.1's sign-off and then this.
 
-Release 1.2 is commit 4e8e183 (RTL 8e6948b with `eco/eco1/rtl.patch`; later commits change only
-documents and records). It is signed off on the ECO's block and on the pair built from its views, in
-run r27 (`runs/r27_eco1.rst`), but not yet by the single run from a clean checkout that it calls
-for: r27 rebuilt release 1.1 from a clean clone of 7d3c0e9, and the ECO stages ran on that kept
-build, up to placement from earlier commits and from routing on from 4e8e183. That single run
-(r28, `make signoff` from a clean clone of 4e8e183, `runs/r28_clean.rst`) has started and is not
-finished.
+Release 1.2 is commit 4e8e183 (RTL 8e6948b with `eco/eco1/rtl.patch`). Commit c9077a7 then changed
+the shift constraints and the hand-off and flat-timing checks (see Hand-off), which no layout stage
+reads. Release 1.2 is signed off on the ECO's block and on the pair built from its views, in run r27
+(`runs/r27_eco1.rst`, under the earlier shift constraints), but not yet by the single run from a
+clean checkout that it calls for. That run is r29 (`make signoff` from a clean clone of c9077a7,
+`runs/r29_clean.rst`): it has rebuilt release 1.1 and signed off both its levels, and its ECO 1
+stages had not finished at this commit.
 
 - `signoff run signoff/bfw_eco1.toml`: **SIGNOFF PASS** (29 checks passed, `frozen`, `equiv` and
   `rtl` among them; antenna, rebuilt, levels, faults and record not applicable), with setup +5.1 ps
@@ -90,6 +90,11 @@ hand-off, the pair's flow from the hand-off files, `signoff` on both levels and 
 - Every own check passed (check-model, check-floorplan, check-reset-x, check-vt, check-clock,
   check-scan, and the pair's pin match, views and flat timing), and each `-misses` target failed on
   its bad input as required. `make handoff-check` passed on the same build after the run.
+- Under the shift constraints of c9077a7, run r29 (`runs/r29_clean.rst`) rebuilt release 1.1 from a
+  clean clone to the same routed database (`6_final.odb` equal to r27's byte for byte) and, once the
+  record's exception counts were renewed, gave **SIGNOFF PASS** at both levels with r26's figures
+  (shift at the block: setup +4,227.9 ps at SS, hold +14.0 ps at FF). Every own check passed there,
+  the hand-off check and flat timing in `shift` among them.
 
 `signoff/pending` is empty, and `runs/signoff.csv` holds the figures of run r24, which r26 repeated
 exactly (every database from detailed routing on, and every figure of both sign-off reports).
@@ -120,7 +125,8 @@ that `signoff`'s record check holds later runs to.
 | SLVT share | 35% at most | 17.1% of 82,202 cells, 132 of them from the threshold-voltage ECO (r12: 14.1%) | r26, `make check-vt` |
 | Global routing overflow, DRC, LVS | 0 | 0 overflow; 0 detailed-routing violations after routing and after the ECO; `signoff` routing passes, drc passes on the 74 of 368 windows it draws, lvs passes (metal traced to the pins; the kit has no LVS deck) | r26 `signoff` |
 | Power, IR drop of `bfw` | drop 1% | 108.0 mW on the bench workload (59.1 mW of it the SRAMs' stated figures); drop VDD 0.64%, VSS 0.76% | r26 `signoff` |
-| `bfw_pair`: setup, hold, IR drop, grid, DRC | met, 2% | SIGNOFF PASS: slack 24 of 24 items through the views (setup +67.7 ps at SS from `rst_n`, hold +20.5 ps at FF); ir VDD 0.88%, VSS 1.37%; electrical (worst slew 58.9 ps at the copies' pins against 60 ps), grid, routing, drc and lvs pass; flat timing (`make check-flat`) passes: setup +4.7 ps at SS and hold +14.0 ps at FF (the block's own paths), the chain link +491.1 ps setup and +57.1 ps hold flat (516.9 and 67.9 ps through the views) | r26 pair `signoff` |
+| `bfw_pair`: setup, hold, IR drop, grid, DRC | met, 2% | SIGNOFF PASS: slack 24 of 24 items through the views (setup +67.7 ps at SS from `rst_n`, hold +20.5 ps at FF); ir VDD 0.88%, VSS 1.37%; electrical (worst slew 58.9 ps at the copies' pins against 60 ps), grid, routing, drc and lvs pass; flat timing (`make check-flat`) passes: in `func` setup +4.7 ps at SS and hold +14.0 ps at FF (the block's own paths), the chain link +491.1 ps setup and +57.1 ps hold flat (516.9 and 67.9 ps through the views); in `shift` (r29) setup +4,247.5 ps at SS and hold +14.0 ps at FF, on a scan link inside each copy | r26 pair `signoff`, r29 |
+| Scan links timed at the top in `shift` | every endpoint constrained, with the hand-off files and the kit's Liberty | 0 unconstrained endpoints loading the hand-off `bfw_shift.sdc` at SS, TT and FF (`make handoff-check`) and timing `bfw_pair` flat in `shift` at SS and FF (`make check-flat`); with `test_mode` held at 1, 4,552 at the block (3,807 of them scan inputs) and 9,104 flat in the pair | r29 |
 | Liberty views within 10 ps of the block | every port arc | 0 of 1,980 arcs (660 at each of SS, TT and FF) beyond 10 ps, largest 0.9 ps (`make check-views` on the hand-off files); chain pin match passes | r26, `make handoff-check` and the pair's checks |
 | Crossings | every crossing listed | pass on the routed netlist (r21 failed: a synchronizer first stage ended scan chain 1) | r26 `signoff` |
 
@@ -129,8 +135,11 @@ that `signoff`'s record check holds later runs to.
 `make handoff` writes the routed block's GDS, LEF abstract, Liberty models at SS, TT and FF,
 scan-inserted netlist, SPEF and one stand-alone SDC per mode (`func`, `shift`, with the clock arrival
 written as numbers) into `build/handoff/bfw`; `BFW_BUILD` names the flow build. `make handoff-check`
-loads the SDCs against the netlist at every corner, checks the chain pin match and compares the
-Liberty models with the block. `doc/integration.rst` gives what the top needs to place, power, clock
+loads the SDCs against the netlist at every corner and fails on any message, an unconstrained
+endpoint included, checks the chain pin match and compares the Liberty models with the block. The
+`shift` files hold only `scan_en` by case analysis and leave `test_mode` free: with `test_mode`
+held at 1, OpenSTA passes no rising edge through the kit's clock gates, and every register behind
+one goes unclocked (`doc/integration.rst`, Constraints). `doc/integration.rst` gives what the top needs to place, power, clock
 and constrain four instances in a row.
 
 ## Layout of the repository
@@ -184,7 +193,8 @@ threads (run r26; r17: 5 h 02 min). Open misses stand in
 
 ## Open items
 
-Both levels are signed off (release 1.1, run r26; release 1.2's block and pair, run r27). These weaknesses remain.
+Both levels are signed off: release 1.1 in runs r26 and r29 (r29 under the present shift constraints),
+release 1.2's block and pair in run r27 (under the earlier ones). These weaknesses remain.
 
 - Setup at SS holds by +4.7 ps after the threshold-voltage ECO, and by -9.8 ps before it: the margin
   is thin, and the last misses moved from the covariance port (r12 to r21) to the sequencer's stage
@@ -199,23 +209,20 @@ Both levels are signed off (release 1.1, run r26; release 1.2's block and pair, 
 - Detailed routing and the two ECO rounds, each of which routes again in detail, took 1 h 58 min of
   the 3 h 39 min of `make signoff` (r26).
 - Placed cells are far above the 50,000 that the requirements expect (see run r01).
-- Release 1.2 (ECO 1) has not yet had its single run from a clean checkout: r27 rebuilt release 1.1
-  from a clean clone of 7d3c0e9 and ran the ECO stages on that build from later commits, over two
-  sessions (`runs/r27_eco1.rst`). Run r28, `make signoff FLOW_CORES=12 SIGNOFF_CORES=12` from a
-  clean clone of 4e8e183, was stopped by hand in its release detailed routing to free memory for
-  r27's sign-off and resumed from its kept build (`runs/r28_clean.rst`); it has not finished. The
-  release 1.1 database of r27 was not compared with r26's, whose digests were not kept. On this
-  machine release 1.1's flow alone took about five hours at 12 threads, so the whole `make signoff`,
-  with the ECO, takes more than one session of work here.
+- Release 1.2 (ECO 1) has not yet had its single run from a clean checkout. r27 rebuilt release 1.1
+  from a clean clone of 7d3c0e9 and ran the ECO stages on that build from later commits
+  (`runs/r27_eco1.rst`). r28, from a clean clone of 4e8e183, was lost unfinished with its build
+  folder (`runs/r28_clean.rst`). r29, `make signoff FLOW_CORES=12 SIGNOFF_CORES=12` from a clean
+  clone of c9077a7, finished release 1.1 in 3 h 33 min, its two sign-offs run again after the
+  record's exception counts were renewed, and was in ECO 1's stages at this commit
+  (`runs/r29_clean.rst`). Its `6_final.odb` equals r27's; r26's digests were not kept, but r29's
+  sign-off figures are r26's. The `bfw_eco1` and `bfw_pair_eco1` rows of `runs/signoff.csv` still
+  count the exceptions of the earlier shift constraints, so their `record` checks fail until those
+  are renewed on the ECO's databases.
 - The ECO's routing of its changed nets stops on `DRT-1231` at the scan inputs of two lane registers
   that the ECO does not touch, as r19 and r21 did, one after the other; `eco1-route` therefore makes
   three whole detailed routings (about 40 minutes each here) before one routes. Working out pin
   access for all cells before the incremental route, which might avoid the stops, was not tried.
-- Release 1.1's sign-off on r27's build: `make signoff-release` passed every own check, but its block
-  sign-off lost its routing check to the kernel's out-of-memory killer while the ECO's routing ran
-  beside it, and the pair's then failed on `levels` alone. The block's sign-off, run again alone,
-  passed with r26's figures (`runs/r27_eco1.rst`); the pair's second run had not ended at this
-  commit.
 - ECO 1 costs a few lane paths some slack (at most 12.5 ps at SS, with at least 19.9 ps left), on
   the scan inputs of the two lane registers whose nets the routing took up again; the aim
   that no lane path loses slack is not met to the letter (`runs/r27_eco1.rst`, Slack before and
