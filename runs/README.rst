@@ -12,9 +12,10 @@ each level, which the check ``record`` compares later runs against: r24's block 
 (renewed with ``--record --only slack,routing`` and ``--only constrained`` after its resumed run),
 r17's before it (renewed with ``--record --only`` after that run), r12's before that. The ``bfw_eco1`` and
 ``bfw_pair_eco1`` rows are r27's, from the first sign-off runs of ECO 1. The ``exceptions`` and
-``max_delays_ns`` figures of ``bfw`` and ``bfw_pair`` were renewed on r29's build with ``--record --only
-exceptions``, once the shift constraints had dropped their case analysis on ``test_mode`` (8 to 7 at
-the block, 6 to 5 at the pair).
+``max_delays_ns`` figures of ``bfw`` and ``bfw_pair``, and the ``exceptions`` figures of ``bfw_eco1``
+and ``bfw_pair_eco1``, were renewed on r29's build with ``--record --only exceptions``, once the
+shift constraints had dropped their case analysis on ``test_mode`` (8 to 7 at the block, 6 to 5 at
+the pair).
 
 .. list-table::
    :header-rows: 1

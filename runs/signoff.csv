@@ -22,7 +22,7 @@ bfw_eco1,cell_area_um2,10702.9
 bfw_eco1,core_area_um2,33475.7
 bfw_eco1,die_area_um2,35097
 bfw_eco1,excepted_endpoints,696
-bfw_eco1,exceptions,8
+bfw_eco1,exceptions,7
 bfw_eco1,hold_slack_ns,0.013996
 bfw_eco1,max_delays_ns,10.941
 bfw_eco1,period_ns,0.941
@@ -48,7 +48,7 @@ bfw_pair_eco1,cell_area_um2,57.9701
 bfw_pair_eco1,core_area_um2,84341.9
 bfw_pair_eco1,die_area_um2,85750
 bfw_pair_eco1,excepted_endpoints,8
-bfw_pair_eco1,exceptions,6
+bfw_pair_eco1,exceptions,5
 bfw_pair_eco1,hold_slack_ns,0.020536
 bfw_pair_eco1,max_delays_ns,11.4951
 bfw_pair_eco1,period_ns,0.941
