@@ -346,7 +346,8 @@ the pair).
      - 8e6948b, and the ECO 1 patch
      - ``make signoff`` from a clean clone of c9077a7 (new shift constraints): release 1.1's
        ``6_final.odb`` equal to r27's; SIGNOFF PASS at ``bfw`` and ``bfw_pair`` after the record's
-       exception counts were renewed, every own check passing; ECO 1 not finished
+       exception counts were renewed, every own check passing; then ECO 1 (routed database equal
+       to r27's), SIGNOFF PASS at ``bfw_eco1`` and ``bfw_pair_eco1``, every own check passing
      - +4.7 (signoff, SS)
      - 0
      - +14.0 (signoff, FF)

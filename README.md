@@ -39,14 +39,16 @@ The change is `eco/eco1/`: an RTL patch and a bench patch, which `make eco1-src`
 
 Release 1.2 is commit 4e8e183 (RTL 8e6948b with `eco/eco1/rtl.patch`). Commit c9077a7 then changed
 the shift constraints and the hand-off and flat-timing checks (see Hand-off), which no layout stage
-reads. Release 1.2 is signed off on the ECO's block and on the pair built from its views, in run r27
-(`runs/r27_eco1.rst`, under the earlier shift constraints), but not yet by the single run from a
-clean checkout that it calls for. That run is r29 (`make signoff` from a clean clone of c9077a7,
-`runs/r29_clean.rst`): it has rebuilt release 1.1 and signed off both its levels, and its ECO 1
-stages had not finished at this commit.
+reads. Run r29 (`runs/r29_clean.rst`) is release 1.2's single run from a clean checkout: `make signoff
+FLOW_CORES=12 SIGNOFF_CORES=12` from a clean clone of c9077a7 with an empty build folder, 5 h 35 min.
+It rebuilt release 1.1 to r27's routed database byte for byte, applied the ECO (whose routed database
+is also r27's), and gave SIGNOFF PASS at all four levels, with every own check passing. The two
+release 1.1 sign-offs first failed on the exception count that the new shift constraints lower
+(`record`, then `levels`), and passed when run again on the same build once `runs/signoff.csv` was
+renewed; the ECO's sign-offs passed inside the run. r27 signed off the same databases earlier.
 
-- `signoff run signoff/bfw_eco1.toml`: **SIGNOFF PASS** (29 checks passed, `frozen`, `equiv` and
-  `rtl` among them; antenna, rebuilt, levels, faults and record not applicable), with setup +5.1 ps
+- `signoff run signoff/bfw_eco1.toml`: **SIGNOFF PASS** (30 checks passed in r29, `frozen`, `equiv`,
+  `rtl` and `record` among them; antenna, rebuilt, levels and faults not applicable), with setup +5.1 ps
   at SS and hold +14.0 ps at FF (release 1.1 on the same build: +4.7 ps and +14.0 ps). Frozen:
   0 changes to ports, pins, pin order, outline, clock tree and placement, with the 55 removed gates
   listed. Goals: 100 cells added, 55 removed, 0 resized, 0 moved, 315 nets routed again (at most
@@ -193,8 +195,8 @@ threads (run r26; r17: 5 h 02 min). Open misses stand in
 
 ## Open items
 
-Both levels are signed off: release 1.1 in runs r26 and r29 (r29 under the present shift constraints),
-release 1.2's block and pair in run r27 (under the earlier ones). These weaknesses remain.
+Both levels are signed off: release 1.1 in runs r26 and r29, release 1.2 in runs r27 and r29 (r29,
+from a clean clone, under the present shift constraints). These weaknesses remain.
 
 - Setup at SS holds by +4.7 ps after the threshold-voltage ECO, and by -9.8 ps before it: the margin
   is thin, and the last misses moved from the covariance port (r12 to r21) to the sequencer's stage
@@ -209,19 +211,13 @@ release 1.2's block and pair in run r27 (under the earlier ones). These weakness
 - Detailed routing and the two ECO rounds, each of which routes again in detail, took 1 h 58 min of
   the 3 h 39 min of `make signoff` (r26).
 - Placed cells are far above the 50,000 that the requirements expect (see run r01).
-- Release 1.2 (ECO 1) has not yet had its single run from a clean checkout. r27 rebuilt release 1.1
-  from a clean clone of 7d3c0e9 and ran the ECO stages on that build from later commits
-  (`runs/r27_eco1.rst`). r28, from a clean clone of 4e8e183, was lost unfinished with its build
-  folder (`runs/r28_clean.rst`). r29, `make signoff FLOW_CORES=12 SIGNOFF_CORES=12` from a clean
-  clone of c9077a7, finished release 1.1 in 3 h 33 min, its two sign-offs run again after the
-  record's exception counts were renewed, and was in ECO 1's stages at this commit
-  (`runs/r29_clean.rst`). Its `6_final.odb` equals r27's; r26's digests were not kept, but r29's
-  sign-off figures are r26's. The `bfw_eco1` and `bfw_pair_eco1` rows of `runs/signoff.csv` still
-  count the exceptions of the earlier shift constraints, so their `record` checks fail until those
-  are renewed on the ECO's databases.
+- r29's `make signoff` returned status 2, because release 1.1's two sign-offs inside it failed on
+  the renewed exception count (`record` at the block, then `levels` at the pair). They passed when run
+  again on the same build, not inside the one `make signoff`. Equality with r26's databases cannot be
+  shown directly, since r26's digests were not kept; r29's sign-off figures are r26's.
 - The ECO's routing of its changed nets stops on `DRT-1231` at the scan inputs of two lane registers
   that the ECO does not touch, as r19 and r21 did, one after the other; `eco1-route` therefore makes
-  three whole detailed routings (about 40 minutes each here) before one routes. Working out pin
+  three whole detailed routings (15 to 17 minutes each in r29) before one routes. Working out pin
   access for all cells before the incremental route, which might avoid the stops, was not tried.
 - ECO 1 costs a few lane paths some slack (at most 12.5 ps at SS, with at least 19.9 ps left), on
   the scan inputs of the two lane registers whose nets the routing took up again; the aim
